@@ -159,7 +159,7 @@ plus the 7 chips that the last outputs need) and sends 512 equalised chips
 to the despreader. The reconvolution pass that follows rewrites chips a to
 a + 511. With six lanes and three users a slot must take at most 46,000
 core cycles from the start of the correlation job to the last write-back.
-The workload run of the testbench measures 45,537 (see Cycle budget). The
+The workload run of the testbench measures 45,614 (see Cycle budget). The
 figure of the last completed slot is kept in register SLOT_CYCLES.
 
 Correlation
@@ -1203,12 +1203,12 @@ window and vectors are loaded while the current pass ends.
      - 45,445
    * - slot measured by the workload run of the testbench (SLOT_CYCLES)
      -
-     - 45,537
+     - 45,614
    * - margin of the measured slot against the 46,000-cycle limit
      -
-     - 463
+     - 386
 
-The measured slot exceeds the sum of the jobs by 92 cycles of pass changes,
+The measured slot exceeds the sum of the jobs by 169 cycles of pass changes,
 pipeline fill and the last write-backs, less the overlap of the first filter
 pass with the end of the solve. The workload run is the first slot after
 reset, in which every solve starts from x = 0 without a first-residual

@@ -438,8 +438,10 @@ def case_range():
 
     # Slot 1 uses the estimates as they are. Then the tap exponents jump by up to 2^30 in
     # both directions, so the warm starts lie far from the new solutions and the
-    # reconvolution shifts leave their usual range.
-    for index, steps in enumerate(((0, 0, 0), (26, 0, -30), (0, 27, 0))):
+    # reconvolution shifts leave their usual range. User 0 falls back by only 14 in slot 3,
+    # so R x of its warm start outweighs the new taps, which still keep a few bits in the
+    # first residual.
+    for index, steps in enumerate(((0, 0, 0), (26, 0, -30), (12, 27, 0))):
         words = []
         for user, (mantissas, eh), step in zip(users, quantised, steps):
             words += tap_message(user.number, mantissas, eh + step)

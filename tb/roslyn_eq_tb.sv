@@ -503,7 +503,35 @@ module roslyn_eq_tb;
 
   // runs
 
-  task automatic run_standard(input string name, input int max_gap, input int interval);
+  // The lanes run the correlation and every filter and reconvolution pass one after
+  // another, so their sum bounds the slot from below. The solve is left out.
+  function automatic int slot_floor(input int lanes, input int users);
+    int corr_passes;
+    int rounds;
+    corr_passes = (31 + lanes - 1) / lanes;
+    rounds = (1024 + lanes - 1) / lanes;
+    return 519 + 511 * (corr_passes - 1) + 2 * 5 * users * rounds * 8;
+  endfunction
+
+  // last slot against the lane time of its participants
+  task automatic check_slot_cycles(input int users);
+    logic [31:0] config_value;
+    logic [31:0] value;
+    int slot_cycles;
+    int floor;
+    reg_read(RegConfig, config_value);
+    reg_read(RegSlotCycles, value);
+    slot_cycles = int'(value[16:0]);
+    if (config_value[2:0] < 3'd4)
+      fail($sformatf("CONFIG reads %08h, a lane count below 4", config_value));
+    floor = slot_floor(config_value[2:0] < 3'd4 ? 4 : int'(config_value[2:0]), users);
+    $display("slot cycles %0d, lane time of %0d users %0d", slot_cycles, users, floor);
+    if (slot_cycles < floor)
+      fail($sformatf("SLOT_CYCLES reads %0d, below the %0d cycles that the lanes need for %0d users",
+                     slot_cycles, floor, users));
+  endtask
+
+  task automatic run_standard(input string name, input int max_gap, input int interval, input int users);
     load_case(name);
     u_antenna.interval = interval;
     write_case_regs();
@@ -512,6 +540,7 @@ module roslyn_eq_tb;
     drain_symbols();
     check_case_registers();
     check_idle();
+    check_slot_cycles(users);
   endtask
 
   // Configuration written after the slot has begun applies to the next slot only, so the
@@ -556,15 +585,16 @@ module roslyn_eq_tb;
     end
     check_case_registers();
     check_idle();
+    check_slot_cycles(2);
   endtask
 
   task automatic run_workload();
     logic [31:0] value;
-    run_standard("workload", 0, 1);
+    run_standard("workload", 0, 1, 3);
     reg_read(RegSlotCycles, value);
     $display("FIGURE slot_cycles %0d", value[16:0]);
-    if (value[16:0] == 0 || value[16:0] > SlotCycleLimit)
-      fail($sformatf("SLOT_CYCLES reads %0d, expected 1 to %0d", value[16:0], SlotCycleLimit));
+    if (value[16:0] > SlotCycleLimit)
+      fail($sformatf("SLOT_CYCLES reads %0d, above the limit of %0d", value[16:0], SlotCycleLimit));
 
     // counters clear on any write
     reg_write(RegSlots, 32'h0);
@@ -624,6 +654,7 @@ module roslyn_eq_tb;
     drain_symbols();
     check_case_registers();
     check_idle();
+    check_slot_cycles(3);
   endtask
 
   task automatic run_tap_cut();
@@ -685,6 +716,7 @@ module roslyn_eq_tb;
     drain_symbols();
     check_case_registers();
     check_idle();
+    check_slot_cycles(3);
     reg_expect(RegStatus, StatusAbandoned, StatusAbandoned);
     reg_expect(RegAbandons, 32'h1, 32'hFFFF);
 
@@ -1239,16 +1271,16 @@ module roslyn_eq_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "offsets": run_standard("offsets", 3, 10);
+      "offsets": run_standard("offsets", 3, 10, 3);
       "codes": run_late_config("codes", 10);
-      "no_taps": run_standard("no_taps", 3, 4);
+      "no_taps": run_standard("no_taps", 3, 4, 2);
       "tap_cut": run_tap_cut();
       "reset_core": run_reset_core();
       "reset_ant": run_reset_ant();
       "axi": run_axi();
       "overrun": run_overrun();
-      "ties": run_standard("ties", 3, 2);
-      "range": run_standard("range", 3, 1);
+      "ties": run_standard("ties", 3, 2, 3);
+      "range": run_standard("range", 3, 1, 3);
       default: abort($sformatf("unknown test '%s'", test_name));
     endcase
 
