@@ -1,0 +1,89 @@
+source flow/common.tcl
+source flow/corners.tcl
+source build/tech/antenna.tcl
+set_thread_count 8
+set start [clock seconds]
+
+read_repair_libraries
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints func ss_100C_1v60
+unset_case_analysis [get_ports scan_en]
+source $rc_tcl
+restrict_cells
+
+# SRAM input pins get the gate area of the run-time LEF copies that sign-off reads, so
+# that antenna repair protects them
+set block [ord::get_db_block]
+set protected 0
+foreach name $sram_masters {
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {![$mterm hasDefaultAntennaModel]} {
+                $mterm createDefaultAntennaModel
+            }
+            [$mterm getDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+            incr protected
+        }
+    }
+}
+puts "grt: $protected SRAM input pins given a gate area of $sram_gate_area um2"
+
+# global routing
+# Signals stay on met1 to met4, clocks on met3 and met4. The lower layers lose more of
+# their capacity to pin access, which keeps detailed routing short.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+set_placement_padding -masters $tie_master -left 1 -right 1
+set step [clock seconds]
+global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
+stage_time "global route" $step
+
+# timing repair on global routes
+set step [clock seconds]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+# Setup repair is left to an ECO on the routed database: on the clock tree's database it
+# spent over 15 minutes in its first pass without a result.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repair.rpt
+stage_time "timing repair" $step
+
+# antennas
+set step [clock seconds]
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+stage_time "antenna repair" $step
+
+# decap and fill
+# Filled before detailed routing, so that no filler cell lands beside a finished wire.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+set report $flow_dir/grt_timing.txt
+report_wns -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec grep -E "^(wns|tns|worst)" $report]
+
+write_db $flow_dir/grt.odb
+write_guides $flow_dir/grt.guide
+stage_time grt $start
