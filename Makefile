@@ -5,6 +5,7 @@ PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 N_LANES ?= 6
+PDK ?= sky130A
 RTL_DIR ?= rtl
 FLOW ?= build/flow
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -37,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci bench function picture report-placed tech synth scan floorplan macros pins pdn place check-placed check-placed-fault early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt gds views check-placed check-placed-fault early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -75,6 +76,46 @@ place: pdn
 	$(call stage,place,flow/place.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 3 $(FLOW)/place_timing.txt
 
+stitch: place
+	$(call stage,stitch,flow/stitch.tcl $(COMMON) $(FLOW)/placed.odb,$(FLOW)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
+	@grep "^stitch: 16" $(FLOW)/stitch.log
+
+cts: stitch
+	$(call stage,cts,flow/cts.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/stitched.odb,$(FLOW)/cts.odb,$(OPENROAD) flow/cts.tcl)
+	@grep -E "^(wns|tns|worst)" $(FLOW)/cts_timing.txt
+
+grt: cts
+	$(call stage,grt,flow/grt.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
+	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
+
+drt: grt
+	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/grt.odb,$(FLOW)/final.odb,$(OPENROAD) flow/drt.tcl)
+	@grep "^drt:" $(FLOW)/drt.log
+
+# The GDS, streamed from the routed DEF with the kit's cell and SRAM layouts.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds: drt
+	$(call stage,gds,flow/stream.py $(FLOW)/final.def,$(FLOW)/final.gds,$(KLAYOUT_PYTHON) flow/stream.py \
+		--def $(FLOW)/final.def --top roslyn_eq --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+		$(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef build/tech/lef/*.lef \
+		--gds $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+		$(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+		$(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+		--out $(FLOW)/final.gds)
+
+# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner,
+# one OpenROAD session a corner.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: gds
+	@mkdir -p build/views
+	@for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner VIEWS_DIR=build/views $(OPENROAD) flow/views.tcl > build/views/$$corner.log 2>&1 \
+			|| { tail -n 20 build/views/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW)/final.gds build/views/roslyn_eq.gds
+	@ls build/views
+
 check-placed: place
 	$(OPENROAD) flow/check_placed.tcl
 
@@ -92,20 +133,35 @@ check-placed-fault: place
 early: place
 	signoff run signoff/roslyn_eq.toml --early $(FLOW)/placed.odb --out build/signoff/early
 
-ci-flow: check-placed check-placed-fault early
+ci-flow: check-placed check-placed-fault early stitch check-pt-bus check-pt-bus-fault check-regions-fault
+
+# the project's own simulations: four-state RTL after reset, and scan shift through every chain
+ci-sims: four-state four-state-fault scan-sim scan-sim-fault
 
 clean-flow:
 	rm -rf $(FLOW) build/tech
 
-# The bench, its coverage by mutants and the locked limits, on the RTL alone.
+# The bench, its mutants, its coverage and the locked limits, on the RTL alone.
 bench:
 	signoff run signoff/roslyn_eq.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/roslyn_eq.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/roslyn_eq.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # What every landing must pass.
-ci: function ci-flow
+ci: function ci-flow ci-sims
+
+include $(sort $(wildcard mk/*.mk))
+
+# Sign-off of the routed block in both modes, then the project's own checks, all of them
+# run even when one fails.
+OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
+	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins
+signoff: views
+	signoff run signoff/roslyn_eq.toml --out build/signoff/roslyn_eq
+	$(MAKE) -k own-checks
+
+own-checks: $(OWN_CHECKS)
 
 # Layout picture of the placed design, drawn by unit.
 picture: place
