@@ -91,7 +91,8 @@ built yet is named as such.
      - Tap-valid flag per user, cleared by reset. A user without it is neither
        filtered nor cancelled, and the first solve after reset starts from
        x = 0.
-     - no_taps. A four-state simulation after reset is not built yet.
+     - no_taps, and the four-state simulation ``make four-state``, in which
+       every control output is known from the first cycle after reset.
    * - R8
      - The centre position of the ring is 284,500 um2, of which the user-state
        memory takes 190,700. The lane array alone needs 330,000 to 400,000 um2
@@ -165,4 +166,3 @@ built yet is named as such.
        new header or an exchange. Regions are exchanged only where it is set.
      - tap_cut (slot 2)
 
-.. pending: name of the four-state simulation after reset (R7)

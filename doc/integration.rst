@@ -107,10 +107,9 @@ Scan
 
 The block has full scan with 16 chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``, all on the south edge. Fifteen chains hold the ``core_clk``
-and ``axi_clk`` flip-flops and one the ``ant_clk`` flip-flops. The chains are
-stitched after placement, which is not built yet. The chain lengths and the
-index of the ``ant_clk`` chain will be given in the Roslyn-EQ Specification,
-section Test.
+and ``axi_clk`` flip-flops (chains 0 to 14, 1,121 or 1,122 flip-flops each)
+and chain 15 the 350 ``ant_clk`` flip-flops, as given in the Roslyn-EQ
+Specification, section Test.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied to 0. For
 test, ``test_mode`` is held at 1 throughout. It bypasses the reset

@@ -898,14 +898,17 @@ are:
 Test
 ====
 
-The flow replaces every flip-flop with its scan twin after synthesis (16,130
-flip-flops in run r01), and the chains are stitched after placement. There
-are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Fifteen of about equal
-length hold the ``core_clk`` and ``axi_clk`` flip-flops and one holds the
-``ant_clk`` flip-flops, so no chain changes clock. In the RTL ``scan_in`` is
-unused and ``scan_out`` is tied to 0. The stitching is not built yet.
-
-.. pending: chain lengths and the index of the ant_clk chain, from the scan insertion
+The flow replaces every flip-flop with its scan twin after synthesis, and
+``flow/stitch.tcl`` stitches the chains by location after placement. There
+are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, with 17,171
+flip-flops in all. Chains 0 to 14 hold the ``core_clk`` and ``axi_clk``
+flip-flops, 1,121 or 1,122 each. The core is cut into 15 strips of equal
+flip-flop count from west to east, and each chain runs up the west half of
+its strip and down the east half, so that it starts and ends at the south
+edge. Chain 15 holds the 350 ``ant_clk`` flip-flops, so no chain changes
+clock. No chain ends on the first stage of a synchroniser. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied to 0. The generated list
+``build/flow/scan_chains.txt`` gives every flip-flop's chain and position.
 
 ``test_mode`` is static. When it is 1 the reset synchronisers are bypassed and
 the ``axi_clk`` gate passes every ``core_clk`` pulse, so the ``axi_clk``
@@ -1442,12 +1445,15 @@ an endpoint that met its margin after clock tree synthesis must not fail
 setup after routing.
 
 Synthesis maps with a delay target of 7.5 ns, 60% of the period, because the
-mapper's delay model has no wires and reads about 1.5 ns fast on a lane.
-Placement repairs setup to zero slack with the uncertainty (0.375 ns) and the
-5% derates of the constraints in place, which are then the margin left for
-the clock tree and routing.
-
-.. pending: the margin used at clock tree synthesis, from the flow
+mapper's delay model has no wires and reads about 1.5 ns fast on a lane. This
+is a margin of 40% and breaks the 10% limit. With a target of 11.25 ns the
+placed design missed by 2.3 ns (run r05), so the target stays until the
+sequencer's order selection, the CG's dot-product tail and the divider are
+pipelined further. Placement repairs setup to zero slack with the uncertainty
+(0.375 ns) and the 5% derates of the constraints in place, which are then the
+margin left for the clock tree and routing. The clock tree stage repairs hold
+only, so its setup margin is zero. ``make check-margins`` measures the margins
+and the endpoints lost between clock tree and routing.
 
 Power
 -----

@@ -99,25 +99,22 @@ foreach iterm $srams {
 }
 
 # constraints again, with propagated clocks
-# Scan enable is left free in the flow, so that the shift paths get their hold repair;
-# sign-off holds it in each mode.
 set ::clock_tree_built 1
 read_constraints func ss_100C_1v60
-unset_case_analysis [get_ports scan_en]
 restrict_cells
 
-# timing repair
+# clock nets and legalisation
+# No timing repair runs here. The tree leaves 5 ns between the earliest and the latest
+# registers of core_clk, setup repair spent over 15 minutes in its first pass without a
+# result, and hold repair found 3,827 violating endpoints and inserted about 7,300 buffers
+# into the register file and despreader channels, after which legalisation failed on 721
+# cells. Both wait for a tree with less skew.
 set step [clock seconds]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
-estimate_parasitics -placement
-# Setup is not repaired here: with the gated branches unbalanced, repair_timing -setup
-# spent over 15 minutes in its first pass twice without a result. It runs on the global
-# routes instead, where the wire loads are known.
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-stage_time "timing repair" $step
+stage_time "clock nets" $step
 
 # reports
 estimate_parasitics -placement

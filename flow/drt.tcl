@@ -1,5 +1,5 @@
 source flow/common.tcl
-set_thread_count 8
+set_thread_count 12
 set start [clock seconds]
 
 read_libraries ss_100C_1v60

@@ -8,7 +8,6 @@ read_repair_libraries
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints func ss_100C_1v60
-unset_case_analysis [get_ports scan_en]
 source $rc_tcl
 restrict_cells
 
@@ -42,17 +41,16 @@ set step [clock seconds]
 global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
 stage_time "global route" $step
 
-# timing repair on global routes
+# electrical repair on global routes
+# Setup and hold repair are left to an ECO on the routed database, for the reasons given in
+# cts.tcl.
 set step [clock seconds]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-# Setup repair is left to an ECO on the routed database: on the clock tree's database it
-# spent over 15 minutes in its first pass without a result.
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repair.rpt
-stage_time "timing repair" $step
+stage_time "electrical repair" $step
 
 # antennas
 set step [clock seconds]

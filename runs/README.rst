@@ -65,3 +65,25 @@ routing. Area is the standard-cell area as placed.
      - 119,137
      - 1.18
      - r04_chain_removal.rst
+   * - r05
+     - 826f6fb with a synthesis target of 11.25 ns (scratch copy)
+     - placement
+     - -2.33
+     - -305.1
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - r05_synthesis_target.rst
+   * - r06
+     - c7937fa and later, on r04's placement
+     - clock tree (trial e)
+     - -1.21
+     - -194.6
+     - -3.00
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - r06_clock_tree.rst
