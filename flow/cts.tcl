@@ -104,7 +104,7 @@ read_constraints func ss_100C_1v60
 restrict_cells
 
 # clock nets and legalisation
-# No timing repair runs here. The tree leaves 5 ns between the earliest and the latest
+# No timing repair runs here. The tree leaves 1.6 ns between the earliest and the latest
 # registers of core_clk, setup repair spent over 15 minutes in its first pass without a
 # result, and hold repair found 3,827 violating endpoints and inserted about 7,300 buffers
 # into the register file and despreader channels, after which legalisation failed on 721

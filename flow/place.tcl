@@ -58,7 +58,11 @@ foreach name {test_mode scan_en} {
 }
 repair_tie_fanout -separation 5 $tie_master/LO
 repair_tie_fanout -separation 5 $tie_master/HI
+# Scan enable reaches all 17,171 scan flops. Its case value in the functional mode hides
+# that load from repair, so the case is lifted while the net is buffered.
+unset_case_analysis [get_ports scan_en]
 repair_design -buffer_gain 4.0
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 stage_time "electrical repair" $step
 

@@ -87,3 +87,14 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r06_clock_tree.rst
+   * - r07
+     - 05d40d1, on r06's tree
+     - global route, stopped before it ended
+     - not timed
+     - not timed
+     - not timed
+     - not reported by the router
+     - not routed
+     - not counted
+     - not counted
+     - r07_global_route.rst

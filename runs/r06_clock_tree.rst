@@ -21,9 +21,9 @@ a. Balancing on, sink clusters of 24 within 60 um, ``axi_clk`` defined, setup
    (``u_regs/axi_rdata``), with 7,811 hold buffers.
 b. Balancing off (``-no_insertion_delay``), automatic clustering. Setup repair
    spent over 15 minutes in its first pass without printing a second line,
-   twice, and was stopped. Without it, ``core_clk`` reached its registers
-   between 1.47 and 6.71 ns, and the register file's reset recovery failed
-   by 6.7 ns.
+   twice, and was stopped. Without it, ``report_clock_latency`` gave
+   ``core_clk`` 1.47 to 6.71 ns, and the register file's reset recovery
+   failed by 6.7 ns.
 c. Balancing on with ``axi_clk`` deleted while the tree is built, so that the
    builder traces through the ``axi_clk`` gate like any other gate, hold repair
    with ``scan_en`` free. Hold repair inserted about 7,300 buffers and
@@ -42,7 +42,10 @@ e. As c without any timing repair. This is the tree that the flow now keeps.
      - e
    * - ``core_clk`` register arrival (ns)
      - 4.49 to 6.14
-     - 1.94 to 7.00
+     - 5.40 to 7.00
+   * - ``axi_clk`` register arrival (ns)
+     - 11.86 to 12.31
+     - 5.32 to 5.50
    * - setup WNS / TNS (ns)
      - -1.23 / -204.8
      - -1.21 / -194.6
@@ -61,8 +64,13 @@ gates behind the ``axi_clk`` gate, the symbol queue's entry gates behind the
 despreader's). The builder puts the gates on a tree of their own with long
 wires (``Average sink wire length 2643.62 um`` for the 60 gates on
 ``core_clk``) and balances the gated branches against the free registers
-only coarsely, so the arrival spread stays at 2 to 5 ns, against a setup
-uncertainty of 0.375 ns. Hold repair against that spread needs more buffers
+only coarsely. In trial e the free registers of ``core_clk`` spread over
+0.80 ns and the CG's vector branches arrive about 0.8 ns after them, 1.6 ns
+in all against a setup uncertainty of 0.375 ns (``make check-clock``, which
+measures the arrival at each clock pin; ``report_clock_latency`` read 1.94 to
+7.00 ns). Taking ``axi_clk`` out while the tree is built did put the register
+file in line with ``core_clk``. Banks 4 and the user-state memory's clk0 sit
+0.47 and 0.51 ns from the registers that use them. Hold repair against that spread needs more buffers
 than the register file and despreader channels can hold.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree and joined

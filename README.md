@@ -18,39 +18,56 @@ buffer yellow, pass-through stages black at the west and east edges).
 ## Targets and results
 
 Figures name the run and commit that made them. Run r04 is the CI run of
-commit 87bbbe9 on a fresh clone. Nothing has been routed yet, and the block
-is not signed off.
+commit 87bbbe9 on a fresh clone; the function figures come from the CI run of
+commit 05d40d1. The clock tree is built (run r06), global routing has not
+finished (run r07), and the block is not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | r04 (CI), 87bbbe9 |
-| slot of three users, six lanes | at most 46,000 cycles | 45,614 | workload run in r04, 87bbbe9 |
-| mutants | 26 of 30, 14 of 20 | 24 of 30, 17 of 20 | r04 (CI), 87bbbe9 |
+| bench runs against the model | all pass | 12 of 12 pass | CI, 05d40d1 |
+| slot of three users, six lanes | at most 46,000 cycles | 45,614 | workload run, CI, 05d40d1 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI, 05d40d1 |
+| coverage | 90% of lines and branches | passes in sign-off | CI, 05d40d1 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 05d40d1 |
+| scan chains | 16, shift through every chain | 16 chains, 17,171 flops, shift passes (`make scan-sim`) | CI, 05d40d1 |
 | standard cells | about 40,000 placed | 107,246 synthesised, 119,137 placed | r04, 87bbbe9 |
 | core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.29 ns, TNS -2.82 ns | r04, 87bbbe9 |
+| core_clk after the clock tree | met | WNS -1.21 ns, hold -3.00 ns, no repair | r06 (trial e) |
+| clock arrival spread (`make check-clock`) | within the setup uncertainty | core_clk 1.60 ns, ant_clk 0.87 ns, axi_clk 0.18 ns | r06 (trial e) |
+| stage margins | at most 10% of the period | synthesis 40%, placement 0, clock tree 0 | r05, r06 |
+| utilisation by region (`make check-regions`) | centre at most 55% | centre 83.1%, core 63.1% after the tree | r06 |
+| pass-through bus | same latency on all bits, at most 3 cycles | 2 registers on all 136 bits, 3 cycles | `make check-pt-bus`, r06 |
 | bank read path (half cycle, derated SRAM) | met | +2.06 ns, an estimate on the typical-only SRAM view | r04, 87bbbe9 |
 | starting utilisation | 45% | 45.1% of the free core at floorplan | r04 |
 | outline aspect | about 1.5 | 1.50 (core 2,628.0 x 1,751.7 um) | r04 |
 | pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | r04 |
-| constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, r04 |
-| signal layers | met1 to met4 | set in the flow, not yet routed | |
-| static IR drop | 3% per rail | not run | |
+| constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, 05d40d1 |
+| routing, GDS, hand-off views, layer RC, IR drop, full sign-off | as specified | not reached | r07 |
 
 ## Open items
 
-- Timing: placed WNS is -0.29 ns in run r04, within the -0.6 ns allowed before
-  the clock tree; hold has not been timed yet. See `runs/r04_chain_removal.rst`.
+- Routing: global routing did not finish in two trials (run r07). The centre
+  region is at 83% density against the 55% it was budgeted for, because the
+  lane array, CG solver and correlation store are 2.3 times their planned
+  size, and the outline was set for 45% over the whole core. No routed
+  database, GDS, hand-off view, layer RC fit or full `signoff run` exists yet,
+  so `signoff/pending` lists nothing and most sign-off checks have never run.
 - Size: the design synthesises to 107,246 cells against about 40,000. The lane
   count cannot close the gap (a lane is 4% of the total); the CG solver, the
   lane array's windows and selects, the despreader and the correlation unit are
   over their budgets. `N_LANES` stays at 6, where the throughput target is
-  defined.
-- Mutants: 24 of 30 caught over all modules, 26 needed (`signoff/pending`).
-- CI takes about an hour, against an aim of 20 minutes: placement's electrical
-  repair alone takes 27 minutes at this size.
-- Not yet built: scan chain stitching, clock tree, routing, GDS, hand-off
-  views, the four-state simulation and the full `signoff run`, so most
-  sign-off checks have not been run at all.
+  defined, which departs from the rule of choosing the lane count nearest
+  40,000 cells.
+- Clock tree: 97 clock gates, many nested, leave 1.6 ns of arrival spread on
+  core_clk. Setup repair after the tree did not finish a pass, and hold repair
+  needed more buffers than the channels hold, so the tree stage runs no timing
+  repair (run r06).
+- Stage margins: synthesis maps with a 7.5 ns target, a 40% margin against the
+  10% allowed; a 90% target missed placed timing by 2.3 ns (run r05).
+- Scan hold: hold on the chains' hops between branches of different latency is
+  not repaired.
+- CI takes about 45 minutes against an aim of 20.
+- The RTL is not frozen.
 - The SRAM macros have typical-corner timing only; the flow scales them to the
   slow and fast corners by the kit's standard-cell delay ratios (1.709 and
   0.654) on top of the 10% that sign-off asks for, so every figure that rests
@@ -64,10 +81,14 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants in sign-off, then the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement and scan stitching with its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement under `build/flow` |
+| `make stitch`, `make cts`, `make grt`, `make drt`, `make gds`, `make views` | the later stages: scan chains, clock tree, global and detailed routing, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
+| `make signoff` | the full `signoff run` in both modes on the routed block, then every own check |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
+| `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin |
+| `make four-state`, `make scan-sim` | the four-state simulation after reset and the scan shift simulation |
 | `make report-placed` | the 20 worst paths of each clock after placement |
 | `make picture` | draws the placed design to `build/flow/placed.png` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` from the model |
