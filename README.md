@@ -66,7 +66,7 @@ finished (run r07), and the block is not signed off.
   10% allowed; a 90% target missed placed timing by 2.3 ns (run r05).
 - Scan hold: hold on the chains' hops between branches of different latency is
   not repaired.
-- CI takes about 45 minutes against an aim of 20.
+- CI took 22 minutes on commit 0a4d4bb, against an aim of 20.
 - The RTL is not frozen.
 - The SRAM macros have typical-corner timing only; the flow scales them to the
   slow and fast corners by the kit's standard-cell delay ratios (1.709 and
