@@ -98,3 +98,25 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r07_global_route.rst
+   * - r08 a
+     - 1add61d, placement density 0.55 (scratch copy)
+     - global route, stopped after 2 h 10 min
+     - -3.50 (tree)
+     - -446.4 (tree)
+     - -2.83 (tree)
+     - not reported by the router
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst
+   * - r08 b
+     - 1add61d, 40% starting utilisation, density 0.50 (scratch copy)
+     - global route, stopped; diagnostic route with overflow
+     - -4.65 (tree)
+     - -466.0 (tree)
+     - -1.97 (tree)
+     - 190,011 tracks (90% of met1 to met4 demanded)
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst

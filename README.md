@@ -19,8 +19,9 @@ buffer yellow, pass-through stages black at the west and east edges).
 
 Figures name the run and commit that made them. Run r04 is the CI run of
 commit 87bbbe9 on a fresh clone; the function figures come from the CI run of
-commit 05d40d1. The clock tree is built (run r06), global routing has not
-finished (run r07), and the block is not signed off.
+commit 05d40d1. The clock tree is built (run r06). Global routing has not
+finished on any outline tried (runs r07 and r08), and the block is not signed
+off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,16 +43,18 @@ finished (run r07), and the block is not signed off.
 | outline aspect | about 1.5 | 1.50 (core 2,628.0 x 1,751.7 um) | r04 |
 | pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | r04 |
 | constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, 05d40d1 |
-| routing, GDS, hand-off views, layer RC, IR drop, full sign-off | as specified | not reached | r07 |
+| global routing demand on met1 to met4 | routes without overflow | 90% of the tracks demanded, 190,011 tracks of overflow (40% starting utilisation) | r08 b, 1add61d |
+| routing, GDS, hand-off views, layer RC, IR drop, full sign-off | as specified | not reached | r07, r08 |
 
 ## Open items
 
-- Routing: global routing did not finish in two trials (run r07). The centre
-  region is at 83% density against the 55% it was budgeted for, because the
-  lane array, CG solver and correlation store are 2.3 times their planned
-  size, and the outline was set for 45% over the whole core. No routed
-  database, GDS, hand-off view, layer RC fit or full `signoff run` exists yet,
-  so `signoff/pending` lists nothing and most sign-off checks have never run.
+- Routing: global routing did not finish on the committed outline (run r07)
+  nor with the cells spread out of the centre (run r08). With the centre at
+  64% the router still demanded 90% of all met1 to met4 tracks, and the
+  overflow covers every region that holds cells, so the cause is the design's
+  size, not its placement. No routed database, GDS, hand-off view, layer RC
+  fit or full `signoff run` exists yet, so `signoff/pending` lists nothing
+  and most sign-off checks have never run.
 - Size: the design synthesises to 107,246 cells against about 40,000. The lane
   count cannot close the gap (a lane is 4% of the total); the CG solver, the
   lane array's windows and selects, the despreader and the correlation unit are
@@ -67,7 +70,8 @@ finished (run r07), and the block is not signed off.
 - Scan hold: hold on the chains' hops between branches of different latency is
   not repaired.
 - CI took 22 minutes on commit 0a4d4bb, against an aim of 20.
-- The RTL is not frozen.
+- The RTL is not frozen, because the size reduction that routing needs is an
+  RTL change (run r08).
 - The SRAM macros have typical-corner timing only; the flow scales them to the
   slow and fast corners by the kit's standard-cell delay ratios (1.709 and
   0.654) on top of the 10% that sign-off asks for, so every figure that rests
