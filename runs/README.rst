@@ -120,3 +120,14 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r08_routing_demand.rst
+   * - r08 c
+     - 1add61d, 25% starting utilisation, density 0.40 (scratch copy)
+     - diagnostic global route with overflow
+     - -3.08 (tree)
+     - -366.4 (tree)
+     - -2.71 (tree)
+     - 66,509 tracks (59% of met1 to met4 demanded)
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst

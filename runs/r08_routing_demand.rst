@@ -109,9 +109,27 @@ energy register to the sequencer's sort key, with the launch clock 1.7 ns
 after the capture clock: the gated tap-receiver branch sits behind seven
 delay buffers that the tree builder inserted for balancing.
 
-Trial c places the same netlist at 25% starting utilisation, on a core 1.34
-times the area of run r07's (die 3,076.9 x 2,059.0 um); its global routing
-result is given below when it ends.
+Trial c places the same netlist at 25% starting utilisation, on a core 1.35
+times the area of run r07's (die 3,076.9 x 2,059.0 um). The diagnostic route
+took 22 minutes and ended with:
+
+::
+
+    met1            555043        377150           67.95%            12 /  1 / 23982
+    met2            638206        386973           60.63%             2 / 11 / 21812
+    met3            595239        356546           59.90%            13 /  1 / 15212
+    met4            395813        166609           42.09%             1 /  6 / 5503
+    Total          2184301       1287278           58.93%            28 / 19 / 66509
+    [INFO GRT-0018] Total wirelength: 11953663 um
+
+The total wire is the same as trial b's, and the demand falls to 59% of the
+tracks, but 66,509 tracks still overflow. ``r08_congestion_c.png`` shows them
+where the placer packed cells to its 0.40 density: the lane array and lanes
+north-east of the user-state memory, and the CG solver in the west vertical
+channel and the lower channel. The first 20,000 edges of the report give
+the lane array 98,454, the nets without a unit name 83,973, the chip buffer
+52,952 and the CG solver 31,093. Those units need more tracks per unit of cell
+area than met1 to met4 give at 40% local density.
 
 Next
 ====
@@ -121,7 +139,9 @@ Next
   in the README.
 - Until then, the outline for the first routed pass must come from routing
   demand, not from the 45% target, and that is a deviation from the
-  specification that the README states.
+  specification that the README states. Trial c shows that a larger core
+  alone is not enough: the local density of the lane array and CG solver
+  must also stay under 0.40.
 - The clock tree needs the designed structure of run r06's record before any
   timing repair.
 - The RTL is not frozen, because the size reduction is an RTL change that
