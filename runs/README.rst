@@ -131,3 +131,36 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r08_routing_demand.rst
+   * - r08 c2
+     - as r08 c, layer adjustments 0.3, 0.2, 0.1, 0.1
+     - diagnostic global route with overflow
+     - as r08 c
+     - as r08 c
+     - as r08 c
+     - 9,934 tracks (46% of met1 to met4 demanded)
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst
+   * - r08 d2
+     - 1add61d, 25% starting utilisation, density 0.30, layer adjustments 0.3, 0.2, 0.1, 0.1 (scratch copy)
+     - diagnostic global route with overflow
+     - -5.27 (tree)
+     - -718.0 (tree)
+     - -2.70 (tree)
+     - 5,412 tracks (54% of met1 to met4 demanded)
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst
+   * - r08 d
+     - as r08 d2, with the flow's layer adjustments
+     - diagnostic global route with overflow
+     - as r08 d2
+     - as r08 d2
+     - as r08 d2
+     - 53,977 tracks (67% of met1 to met4 demanded)
+     - not routed
+     - not counted
+     - not counted
+     - r08_routing_demand.rst

@@ -43,6 +43,13 @@ Nothing in the committed flow was changed by this run.
      - -0.20 / -3.56
      - -3.08 / -366.4 / -2.71
      - 51.3%, 35.6%
+   * - d
+     - 25%
+     - 0.30
+     - 3,056.7 x 2,037.3
+     - -0.86 / -25.19
+     - -5.27 / -718.0 / -2.70
+     - 41.3%, 36.4%
 
 Utilisation by region is from ``make check-regions`` on each placed
 database. The committed flow (run r07) places at 0.65 and left the centre at
@@ -130,6 +137,42 @@ channel and the lower channel. The first 20,000 edges of the report give
 the lane array 98,454, the nets without a unit name 83,973, the chip buffer
 52,952 and the CG solver 31,093. Those units need more tracks per unit of cell
 area than met1 to met4 give at 40% local density.
+
+The same database routed with layer adjustments of 0.3, 0.2, 0.1 and 0.1
+(trial c2) took 5 minutes and left 9,934 tracks of overflow, 46% of the
+tracks demanded:
+
+::
+
+    met1            763287        421900           55.27%             5 /  1 / 3242
+    met2            796825        376611           47.26%             1 /  5 / 3510
+    met3            674691        316557           46.92%             6 /  1 / 2676
+    met4            431615        122003           28.27%             1 /  3 / 506
+    Total          2666418       1237071           46.39%            13 / 10 / 9934
+
+``r08_congestion_c2.png`` shows what is left: the lane array north-east of
+the user-state memory, the CG solver south-west of it, a band along the
+east edge, and the south pin mouth. Lower adjustments leave the detailed
+router less room at the pins, so this trial judges the global demand only.
+
+Trial d spreads the cells further (density 0.30) on trial c's outline.
+With the flow's adjustments its diagnostic route (13 minutes) left 53,977
+tracks of overflow, 67% of the tracks demanded, against trial c's 66,509.
+Routed with the low adjustments (trial d2, 8 minutes), it left 5,412
+tracks of overflow with 13.2 m of wire, 10% more than trial c:
+
+::
+
+    met1            762267        513465           67.36%             5 /  1 / 1270
+    met2            796825        472028           59.24%             1 /  7 / 2825
+    met3            674691        333279           49.40%             5 /  1 / 998
+    met4            431615        125451           29.07%             1 /  3 / 319
+    Total          2665398       1444223           54.18%            12 / 12 / 5412
+
+``r08_congestion_d2.png`` shows the rest in the west vertical channel, on
+met4 over the two middle-row banks, and along the lane array's edge. Setup
+after the tree fell to -5.27 ns, since the spread adds wire to every path
+and clock branch.
 
 Next
 ====

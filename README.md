@@ -44,6 +44,7 @@ off.
 | pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | r04 |
 | constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, 05d40d1 |
 | global routing demand on met1 to met4 | routes without overflow | 90% of the tracks demanded, 190,011 tracks of overflow (40% starting utilisation) | r08 b, 1add61d |
+| global routing, best outline tried | routes without overflow | 5,412 tracks of overflow at 25% starting utilisation, density 0.30 and low layer adjustments; setup after the tree -5.27 ns | r08 d2, 1add61d |
 | routing, GDS, hand-off views, layer RC, IR drop, full sign-off | as specified | not reached | r07, r08 |
 
 ## Open items
@@ -52,7 +53,10 @@ off.
   nor with the cells spread out of the centre (run r08). With the centre at
   64% the router still demanded 90% of all met1 to met4 tracks, and the
   overflow covers every region that holds cells, so the cause is the design's
-  size, not its placement. No routed database, GDS, hand-off view, layer RC
+  size, not its placement. At 25% starting utilisation on a 3,057 by
+  2,037 um core, with the cells spread to 30% and lower layer adjustments,
+  5,412 tracks still overflow and setup after the tree falls to -5.27 ns.
+  No routed database, GDS, hand-off view, layer RC
   fit or full `signoff run` exists yet, so `signoff/pending` lists nothing
   and most sign-off checks have never run.
 - Size: the design synthesises to 107,246 cells against about 40,000. The lane
