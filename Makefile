@@ -38,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt gds views check-placed check-placed-fault early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt finish gds views check-placed check-placed-fault early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -89,12 +89,15 @@ grt: cts
 	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
 
 drt: grt
-	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/grt.odb,$(FLOW)/final.odb,$(OPENROAD) flow/drt.tcl)
+	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/grt.odb,$(FLOW)/routed.odb,$(OPENROAD) flow/drt.tcl)
 	@grep "^drt:" $(FLOW)/drt.log
+
+finish: drt
+	$(call stage,finish,flow/finish.tcl $(COMMON) $(FLOW)/routed.odb,$(FLOW)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 # The GDS, streamed from the routed DEF with the kit's cell and SRAM layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-gds: drt
+gds: finish
 	$(call stage,gds,flow/stream.py $(FLOW)/final.def,$(FLOW)/final.gds,$(KLAYOUT_PYTHON) flow/stream.py \
 		--def $(FLOW)/final.def --top roslyn_eq --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--lef $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \

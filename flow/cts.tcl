@@ -35,11 +35,14 @@ puts "cts: [llength $srams] SRAM clock pins taken off core_clk"
 # the rest. With the generated clock in place it took the gate for a leaf, put 25 delay
 # buffers ahead of it and clocked the register file 6.6 ns after core_clk. The constraints
 # are read again below.
+# The clock nets get no non-default rule. The global router gives up such a rule one
+# congested net at a time and starts its overflow rounds again after each, which did not
+# finish in 20 minutes on this design's 2,445 clock nets.
 set step [clock seconds]
 delete_generated_clock [get_clocks axi_clk]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable
+    -sink_clustering_enable -apply_ndr none
 stage_time "clock tree" $step
 
 # leaf nets whose registers are clocked by core_clk through buffers alone

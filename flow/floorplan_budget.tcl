@@ -1,7 +1,10 @@
 # outline
-# Standard cells fill 45% of the free core (core less macros and keep-outs) at the floorplan.
-# Taps, repair buffers and the clock tree add 7 to 10 points before routing.
-set target_utilization 0.45
+# Standard cells fill 25% of the free core (core less macros and keep-outs) at the floorplan,
+# not the 45% of the specification. At 45% and at 40% the global router demanded 90% of the
+# met1 to met4 tracks, with overflow over every region that holds cells (runs r07 and r08),
+# because the design is over twice its planned size. Taps, repair buffers and the clock
+# tree add 7 to 10 points before routing.
+set target_utilization 0.25
 set target_aspect 1.5
 
 # ring of banks
@@ -56,7 +59,7 @@ set centre_density 0.55
 set centre_units {*lane* *cg* *corr* *seq*}
 
 # global placement density
-# The placer sees about 50% density on average (45% of the free core, tap cells and the
-# soft blockages over the pin columns). Its bins may reach 65%, so timing can pull cells
-# together.
-set place_density 0.65
+# The placer sees about 30% density on average (25% of the free core, tap cells and the
+# soft blockages over the pin columns). Its bins are held to 30%, which spreads the lane
+# array and the CG solver, the densest logic in wires per area (run r08, trial d).
+set place_density 0.30

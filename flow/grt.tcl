@@ -28,35 +28,40 @@ foreach name $sram_masters {
 }
 puts "grt: $protected SRAM input pins given a gate area of $sram_gate_area um2"
 
-# global routing
-# Signals stay on met1 to met4, clocks on met3 and met4. The lower layers lose more of
-# their capacity to pin access, which keeps detailed routing short.
+# electrical repair of the clock tree stage's changes
+# It runs on placement parasitics ahead of the route. Repaired on global routes, every net
+# it changed was routed again at once, and with overflow left each such route searched the
+# congested edges for nets to move: no net was done in 30 minutes. Setup and hold repair
+# are left to an ECO on the routed database, for the reasons given in cts.tcl.
+set step [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-set_placement_padding -masters $tie_master -left 1 -right 1
-set step [clock seconds]
-global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
-stage_time "global route" $step
-
-# electrical repair on global routes
-# Setup and hold repair are left to an ECO on the routed database, for the reasons given in
-# cts.tcl.
-set step [clock seconds]
-estimate_parasitics -global_routing
-global_route -start_incremental
+estimate_parasitics -placement
 repair_design
+set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repair.rpt
 stage_time "electrical repair" $step
 
-# antennas
+# global routing
+# Signals stay on met1 to met4, clocks on met3 and met4. The lower layers lose more of
+# their capacity to pin access.
+# The router is stopped after a fixed number of rip-up rounds and keeps what overflow is
+# left, because on this design it does not reach zero (run r08). The detailed router then
+# works out the rest, and the overflow is reported.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters $tie_master -left 1 -right 1
+set congestion_rounds 8
 set step [clock seconds]
-repair_antennas -iterations 5 -ratio_margin 30
-check_antennas
-stage_time "antenna repair" $step
+global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose \
+    -allow_congestion -congestion_iterations $congestion_rounds
+stage_time "global route" $step
+
+# Antennas are repaired after detailed routing. Repaired here, 5,610 diodes went into
+# 4,486 nets, and rerouting those nets through the overflow took over 15 minutes of the
+# first round of five.
 
 # decap and fill
 # Filled before detailed routing, so that no filler cell lands beside a finished wire.
