@@ -134,7 +134,7 @@ check-placed-fault: place
 	fi
 
 early: place
-	signoff run signoff/roslyn_eq.toml --early $(FLOW)/placed.odb --out build/signoff/early
+	signoff run signoff/roslyn_eq.toml --early $(FLOW)/placed.odb -D flow=$(FLOW) --out build/signoff/early
 
 ci-flow: check-placed check-placed-fault early stitch check-pt-bus check-pt-bus-fault check-regions-fault
 
@@ -161,7 +161,7 @@ include $(sort $(wildcard mk/*.mk))
 OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
 	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins
 signoff: views
-	signoff run signoff/roslyn_eq.toml --out build/signoff/roslyn_eq
+	signoff run signoff/roslyn_eq.toml -D flow=$(FLOW) --out build/signoff/roslyn_eq
 	$(MAKE) -k own-checks
 
 own-checks: $(OWN_CHECKS)

@@ -750,6 +750,29 @@ except for the ``axi_clk`` gate, whose test enable is ``test_mode``. There are
 no other latches, and every flip-flop is a plain D flip-flop with an
 asynchronous active-low reset or no reset.
 
+Clock tree
+----------
+
+The tree is built by ``flow/cts.tcl`` from the placed and stitched design.
+
+- ``axi_clk`` is taken out while the tree is built, so that ``core_clk`` is
+  traced through its gate like every other gate and the register file is
+  balanced with the rest. The constraints are read again after the tree.
+- The SRAM clock pins are taken off ``core_clk`` before the tree and joined
+  after it to the leaf net of the nearest ungated register, which belongs to
+  the macro's own bank slice.
+- The clock gates are clustered within 250 um of each other, and the clock
+  nets get no non-default routing rule.
+- The builder's own delay buffers are removed, and each branch is then
+  balanced on its measured arrival: a chain of clock buffers is put ahead of
+  every subtree that arrives early, as high in the tree as the whole subtree
+  allows.
+- Only clock wires over 1.5 mm are buffered again.
+
+Every group of registers and every gated branch must arrive within the setup
+uncertainty of its clock, and each SRAM clock pin within it of its own
+registers. ``make check-clock`` measures these spreads.
+
 Resets
 ------
 
@@ -1170,6 +1193,33 @@ one of the table in Floorplan.
        sequencer, 134% of what the centre holds at 55%, so the lane array
        spills into the horizontal channels
 
+The routed block does not use this outline. At 45% and at 40% of the free
+core the global router demanded about 90% of the met1 to met4 tracks, and
+the overflow covered every region that holds cells (runs r07 and r08). The
+flow therefore sets the outline for 25% of the free core and spreads the
+cells to a bin density of 30%, which departs from the 45% starting
+utilisation of the requirements until the design comes near its budget.
+
+.. list-table:: Routing outline, run r09
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - core
+     - 3,056.7 x 2,037.3 um (aspect 1.50)
+   * - die
+     - 3,076.9 x 2,059.0 um
+   * - standard cells at the floorplan
+     - 914,442 um2 after scan replacement, 25.0% of the 3,653,398 um2 free
+       core
+   * - vertical channels
+     - 483.9 um
+   * - lower and upper horizontal channels
+     - 315.5 um and 432.5 um
+   * - centre beside the user-state memory
+     - 1,691,446 um2 free, so its units fill 68% of what it holds at 55%
+
 Cycle budget
 ------------
 
@@ -1451,9 +1501,10 @@ placed design missed by 2.3 ns (run r05), so the target stays until the
 sequencer's order selection, the CG's dot-product tail and the divider are
 pipelined further. Placement repairs setup to zero slack with the uncertainty
 (0.375 ns) and the 5% derates of the constraints in place, which are then the
-margin left for the clock tree and routing. The clock tree stage repairs hold
-only, so its setup margin is zero. ``make check-margins`` measures the margins
-and the endpoints lost between clock tree and routing.
+margin left for the clock tree and routing. The clock tree stage repairs
+setup with a margin of 0.25 ns (2% of the period) by sizing, pin swaps and
+cloning, and then hold with the delay cells. ``make check-margins`` measures
+the margins and the endpoints lost between clock tree and routing.
 
 Power
 -----

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
-set_thread_count 8
+set_thread_count 3
 set start [clock seconds]
 
 read_repair_libraries
@@ -35,14 +35,18 @@ puts "cts: [llength $srams] SRAM clock pins taken off core_clk"
 # the rest. With the generated clock in place it took the gate for a leaf, put 25 delay
 # buffers ahead of it and clocked the register file 6.6 ns after core_clk. The constraints
 # are read again below.
-# The clock nets get no non-default rule. The global router gives up such a rule one
-# congested net at a time and starts its overflow rounds again after each, which did not
-# finish in 20 minutes on this design's 2,445 clock nets.
+# gates clustered within 250 um, because left alone the builder allowed clusters 1.37 mm
+# across on the gates' own tree, and their long leaf wires were then cut by repair buffers
+# no non-default rule, because repair after the tree stops on it (ODB-0445), and because
+# the global router gives such a rule up one congested net at a time and starts its
+# overflow rounds again after each, which did not finish in 20 minutes here
 set step [clock seconds]
 delete_generated_clock [get_clocks axi_clk]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
+    -apply_ndr none
 stage_time "clock tree" $step
 
 # leaf nets whose registers are clocked by core_clk through buffers alone
@@ -106,18 +110,253 @@ set ::clock_tree_built 1
 read_constraints func ss_100C_1v60
 restrict_cells
 
-# clock nets and legalisation
-# No timing repair runs here. The tree leaves 1.6 ns between the earliest and the latest
-# registers of core_clk, setup repair spent over 15 minutes in its first pass without a
-# result, and hold repair found 3,827 violating endpoints and inserted about 7,300 buffers
-# into the register file and despreader channels, after which legalisation failed on 721
-# cells. Both wait for a tree with less skew.
+# builder's delay buffers
+# the builder pads gated branches with clkbuf_16 chains from its own delay estimate. it put
+# up to ten on a branch, and the despreader's decision stores arrived 0.6 ns after the
+# latest free register. the chains are taken out and the branches balanced below.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match "*delaybuf_*" [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "cts: $removed delay buffers of the builder removed"
+
+# long clock nets
+# at 400 um this put 74 general buffers into 39 nets inside the tree, 0.3 to 0.4 ns each,
+# and spread the free registers over 1.4 ns. above 1.5 mm it buffers the two root wires
+# from the clock pins and two long branches of the gate and ant_clk trees.
 set step [clock seconds]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 400
+repair_clock_nets -max_wire_length 1500
+detailed_placement
+stage_time "clock nets" $step
+
+# branch balancing
+# each pass measures the arrival at every register and SRAM clock pin and puts a chain of
+# clock buffers ahead of each subtree or pin that arrives early, as high in the tree as a
+# whole subtree allows. core_clk and axi_clk are balanced together, ant_clk alone.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc measure_branches {clocks} {
+    global late children sinks earliest
+    set late [dict create]
+    set children [dict create]
+    set sinks [dict create]
+    set earliest 1e9
+    foreach name $clocks {
+        foreach pin [all_registers -clock [get_clocks $name] -clock_pins] {
+            set value [get_property $pin arrival_max_rise]
+            if {![string is double -strict $value] || [string match -nocase *inf* $value]} {
+                continue
+            }
+            set arrival [expr {1000.0 * $value}]
+            set earliest [expr {min($earliest, $arrival)}]
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            dict lappend sinks [$net getName] [list $iterm $arrival]
+            while {$net ne "NULL"} {
+                set key [$net getName]
+                if {[dict exists $late $key] && [dict get $late $key] >= $arrival} {
+                    break
+                }
+                dict set late $key $arrival
+                set driver [clock_driver $net]
+                if {[llength [$net getBTerms]] || $driver eq ""} {
+                    break
+                }
+                set input [[$driver getInst] findITerm A]
+                if {$input eq "NULL"} {
+                    set input [[$driver getInst] findITerm CLK]
+                }
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                    break
+                }
+                set parent [[$input getNet] getName]
+                if {![dict exists $children $parent] || $key ni [dict get $children $parent]} {
+                    dict lappend children $parent $key
+                }
+                set net [$input getNet]
+            }
+        }
+    }
+}
+
+# the chain is driven from the net and takes over the given loads. its clkbuf_1 stages take
+# 0.15 to 0.28 ns each at the slow corner. the last stage drives the old wire, up to half a
+# millimetre, so it copies the net's clock buffer, or is clkbuf_16 behind a gate or a
+# general buffer.
+proc delay_loads {net loads stages} {
+    global block delay_index
+    set driver [[clock_driver $net] getInst]
+    set last [$driver getMaster]
+    if {![string match "sky130_fd_sc_hd__clkbuf_*" [$last getName]]} {
+        set last [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    }
+    set first [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    set box [$driver getBBox]
+    set current $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set inst [odb::dbInst_create $block [expr {$stage == $stages ? $last : $first}] "clock_delay_$delay_index"]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "clock_delay_net_$delay_index"]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $current
+        [$inst findITerm X] connect $output
+        set current $output
+        incr delay_index
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $current
+    }
+}
+
+# stages for a delay, rounded down on the first pass so that no branch overshoots, and on
+# later passes added where 0.7 of a stage is needed
+proc stages_for {need} {
+    global stage_delay pass
+    if {$pass == 1} {
+        return [expr {max(0, int($need / $stage_delay))}]
+    }
+    return [expr {max(0, int($need / $stage_delay + 0.3))}]
+}
+
+proc balance {name added} {
+    global late children sinks target block inserted stage_delay
+    set net [$block findNet $name]
+    set need [expr {$target - [dict get $late $name] - $added}]
+    set stages [stages_for $need]
+    if {$stages > 0 && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        delay_loads $net $loads $stages
+        incr inserted $stages
+        set added [expr {$added + $stages * $stage_delay}]
+    }
+    # pins on this net that arrive earlier than the subtrees beside them
+    if {[dict exists $sinks $name]} {
+        set groups [dict create]
+        foreach entry [dict get $sinks $name] {
+            lassign $entry iterm arrival
+            set count [stages_for [expr {$target - $arrival - $added}]]
+            if {$count > 0} {
+                dict lappend groups $count $iterm
+            }
+        }
+        dict for {count loads} $groups {
+            delay_loads [[lindex $loads 0] getNet] $loads $count
+            incr inserted $count
+        }
+    }
+    if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+            balance $child $added
+        }
+    }
+}
+
+# target at the latest arrival before the first pass
+set step [clock seconds]
+set delay_index 0
+set stage_delay 220.0
+foreach {group port} {{core_clk axi_clk} core_clk {ant_clk} ant_clk} {
+    set root [[[$block findBTerm $port] getNet] getName]
+    set target ""
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        estimate_parasitics -placement
+        measure_branches $group
+        if {$target eq ""} {
+            set target [dict get $late $root]
+        }
+        if {$pass == 5} {
+            puts [format "cts: %s balanced, sinks from %.0f to %.0f ps" [join $group /] $earliest [dict get $late $root]]
+            break
+        }
+        set inserted 0
+        balance $root 0.0
+        puts [format "cts: %s pass %d, sinks from %.0f to %.0f ps, %d buffers added" \
+            [join $group /] $pass $earliest [dict get $late $root] $inserted]
+        if {!$inserted} {
+            break
+        }
+        detailed_placement
+    }
+}
+stage_time "branch balancing" $step
+
+# clock cells held in place while the repairs are legalised. moved aside by hold buffers,
+# they clocked the pass-through flops 0.2 ns late.
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [clock_driver $net]
+    if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+        [$driver getInst] setPlacementStatus FIRM
+        lappend clock_cells [$driver getInst]
+    }
+}
+puts "cts: [llength $clock_cells] clock cells held in place"
+
+# electrical repair
+# the scan chains are stitched after placement, and their wires on register outputs leave
+# about 1,000 pins over the 0.75 ns slew limit, some at 10 ns
+set step [clock seconds]
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+stage_time "electrical repair" $step
+
+# setup repair
+# the margin leaves 0.25 ns for routing. with buffering, repair strung 26 buf_1 in a row
+# into the divider's remainder path (5 ns), so it sizes, swaps and clones only. the passes
+# are bounded to keep the stage within 25 minutes at 3 threads.
+set step [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.25 -skip_last_gasp -skip_buffering -max_passes 50
+stage_time "setup repair" $step
+
+# hold repair
+# delay cells are allowed here alone. with both corners in one session the fast corner
+# takes axi_clk's latency up to its gate from the slow corner, about 2.7 ns late, and hold
+# into the register file reads -2.7 ns where the fast corner alone meets it. hold into
+# axi_clk is left out of this step for that reason.
+set step [clock seconds]
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells $hold_only_cells]
+set_false_path -hold -to [get_clocks axi_clk]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+unset_path_exceptions -hold -to [get_clocks axi_clk]
+set_dont_use [get_lib_cells $hold_only_cells]
 detailed_placement
 check_placement -verbose
-stage_time "clock nets" $step
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+stage_time "hold repair" $step
+
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # reports
 estimate_parasitics -placement
@@ -131,7 +370,23 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
-puts [exec grep -E "^(wns|tns|worst)" $report]
+set setup_violators 0
+set hold_violators 0
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 0} {
+        incr setup_violators
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < 0} {
+        incr hold_violators
+    }
+}
+set file [open $report a]
+puts $file "setup violators $setup_violators"
+puts $file "hold violators $hold_violators"
+close $file
+puts [exec grep -E "^(wns|tns|worst|setup violators|hold violators)" $report]
 
 write_db $flow_dir/cts.odb
 stage_time cts $start

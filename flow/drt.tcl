@@ -15,22 +15,10 @@ detailed_route -output_drc $flow_dir/drt_violations.rpt \
     -droute_end_iter $repair_rounds -verbose 1
 stage_time "detailed route" $step
 
-puts "drt: [detailed_route_num_drvs] violations after detailed routing"
-
 # antennas
-# Diodes need room, so the fillers come out first and go back afterwards. The SRAM input
-# pins carry the gate area that the global routing stage gave them.
-set step [clock seconds]
-remove_fillers
-if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc $flow_dir/drt_violations.rpt \
-        -droute_end_iter $repair_rounds -verbose 1
-}
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-stage_time "antenna repair" $step
-
+# They are checked and left to the ECO. A repair round here (repair_antennas, then
+# detailed_route again) routed the whole block anew from its first round, 183,724
+# violations, which is another hour (run r09).
 set violations [detailed_route_num_drvs]
 puts "drt: $violations violations after detailed routing"
 check_antennas -report_file $flow_dir/drt_antennas.rpt

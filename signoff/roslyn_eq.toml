@@ -2,10 +2,14 @@ include = "signoff/roslyn_eq.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow folder, which make passes as FLOW
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
