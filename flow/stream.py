@@ -29,10 +29,14 @@ def main():
     if top is None:
         sys.exit(f"stream: {options.def_file} has no cell {options.top}")
 
-    # the DEF's cells keep only their abstracts: empty them and read the real layouts
+    # the DEF's cells keep only their abstracts: empty them and read the real layouts.
+    # Vias and the metal fill come from the DEF itself.
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-            cell.clear()
+        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
+            continue
+        if cell.name == f"{options.top}_DEF_FILL":
+            continue
+        cell.clear()
     for path in options.gds:
         layout.read(path)
 

@@ -38,3 +38,31 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM views ask for a 0.04 ns input slew on address and mask pins, which no cell of the kit drives; the constraints set 0.75 ns there, as on every other pin"
+
+# clock-domain crossings of the antenna FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray[*]_reg", "u_fifo.wr_bin[3]_reg", "u_fifo.rd_gray[*]_reg", "u_fifo.rd_bin[3]_reg", "u_fifo.drop_gray[*]_reg", "u_fifo.drop_bin[15]_reg"]
+reason = "Gray-coded write and read pointers and drop count, each bit through a two-flop roslyn_sync; synthesis keeps the top bit of each count once, for its binary and Gray forms"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage1_reg", "u_rst_core.stage2_reg"]
+reason = "asynchronous reset input, released through its own roslyn_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ant_n"]
+to = ["u_rst_ant.stage1_reg", "u_rst_ant.stage2_reg"]
+reason = "asynchronous reset input, released through its own roslyn_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ant.stage2_reg", "u_rst_core.stage2_reg"]
+reason = "each domain's synchronised reset is synchronised again into the other domain, so that the FIFO is reset as a unit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage[*][*]_reg"]
+reason = "FIFO words are read only below the synchronised write pointer, and the storage is written only above the synchronised read pointer"
