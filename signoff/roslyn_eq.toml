@@ -66,3 +66,14 @@ reason = "each domain's synchronised reset is synchronised again into the other 
 scheme = "qualified"
 from = ["u_fifo.storage[*][*]_reg"]
 reason = "FIFO words are read only below the synchronised write pointer, and the storage is written only above the synchronised read pointer"
+
+# port bits that the interface specification holds constant or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp", "axi_rdata[24]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]", "sym_data[31]"]
+reason = "AXI responses are always OKAY, no register holds these read data bits, which read as zero, and bit 31 of a soft-symbol word is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are whole words at word addresses, and no register takes write data above bit 23"
