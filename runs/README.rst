@@ -164,3 +164,42 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r08_routing_demand.rst
+   * - r09
+     - 87bbbe9, fdff1aa (25% outline, density 0.30, stock tree)
+     - detailed route; the antenna round was stopped
+     - -5.27 (tree), -3.17 (global route)
+     - -718.0 (tree), -1,531.5 (global route)
+     - -2.70 (tree, two corners)
+     - 1,835 tracks
+     - 4,378 after nine rounds
+     - not counted
+     - not counted
+     - r09_first_route.rst
+   * - r10
+     - 87bbbe9, a2bd037 (designed tree), with the fill and stream changes of the commit after it
+     - GDS, hand-off views, full sign-off
+     - -2.37 (sign-off, ss)
+     - -1,176 (sign-off, ss)
+     - -0.16 (sign-off, func); -2.63 (shift)
+     - 2,337 tracks
+     - 5,379 after nine rounds
+     - 128,612 besides fill, decap and taps
+     - not counted
+     - r10_tree_and_signoff.rst
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit 87bbbe9, the last change to
+``rtl/``, after the first route to a GDS (run r09). From here an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+names that reason. Two reasons stand at the freeze, and neither has been
+acted on:
+
+- The design synthesises to 107,246 cells against about 40,000 planned
+  (run r04), which forces the 25% outline of runs r09 and r10. Bringing it
+  near the budget changes the CG solver, the lane array's windows and
+  selects and the despreader, which is an architecture change and needs its
+  own review first.
+- The divider's remainder path misses setup by 1.13 ns after the clock tree
+  (run r10) and by 0.86 ns at placement.

@@ -1,6 +1,6 @@
-==================================
-r10: a designed tree for core_clk
-==================================
+============================================================
+r10: a designed clock tree, the route and the first sign-off
+============================================================
 
 Run r10 rebuilds the clock tree stage on the stitched database of run r09
 (25% outline, placement density 0.30, placed WNS -0.86 ns, TNS -25.19 ns
@@ -141,3 +141,95 @@ Not checked
 - About 200 slew misses on output ports (``axi_rdata``, ``axi_rresp``,
   ``axi_bresp``) were in the placed database already, and ``repair_design``
   leaves them.
+
+Route
+=====
+
+The tree's database was taken through ``make gds`` in its own flow folder
+from commit a2bd037, whose detailed routing has no antenna round (run r09
+showed that the round routes the whole block again). Global routing left
+2,337 tracks of overflow (met1 571, met2 939, met3 611, met4 216) and
+read WNS -1.749 ns on global-route parasitics. Detailed routing ran nine
+rounds in 75 minutes at 12 threads, with CI and run r09 beside it for part
+of the time::
+
+   [INFO DRT-0199]   Number of violations = 145451.
+   ...
+   [INFO DRT-0199]   Number of violations = 5379.
+   Viol/Layer        mcon   met1    via   met2   met3   met4
+   Cut Spacing          2      0      3      0      0      0
+   Metal Spacing        0    500      0    324     96     50
+   Short                0   2516      0   1229    522    137
+
+The first stream of the GDS failed, because ``flow/stream.py`` emptied the
+DEF's fill cell along with the cell abstracts, and the platform's fill rules
+also filled met5, which belongs to the chip. The finish stage now fills
+met1 to met4 only, and the stream keeps the fill cell. The database holds
+128,612 cells besides fill, decap and tap cells, 10.0 m of wire and
+1,148,073 vias.
+
+Sign-off
+========
+
+``signoff run signoff/roslyn_eq.toml -D flow=build/flow_r10 --record`` ran
+every check in both modes, and every check but DRC reported. The own checks ran on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, coverage, mutants, gatesim, equiv
+     - pass (gatesim: 24 of 24 runs on both netlists)
+   * - placement, macros, grid, power, ir, corners, parasitics, sdc,
+       constrained, exceptions
+     - pass (power and IR drop are estimates, since the SRAM power is only
+       the 5 mW per macro of the specification)
+   * - slack
+     - setup -2.37 ns at ss in func, 1,459 of 34,708 endpoints; hold
+       -0.16 ns in func (38 endpoints), -2.63 ns in shift (93 endpoints on
+       the FIFO synchronisers' scan hops)
+   * - electrical
+     - 8,945 pins over the slew limit at ss, 34 over capacitance
+   * - clocks
+     - 229 of 17,171 clock pins over 150 ps of slew at tt
+   * - antenna
+     - 1,460 nets
+   * - routing
+     - 5,379 marks, 1,636 shorts
+   * - lvs
+     - no connection compared: the SRAM layouts lie off their positions in
+       the GDS and the fill is not on the fill layers
+   * - structure
+     - 10 constant outputs and 12 unread inputs not listed; with the
+       interface's constant and unused bits listed afterwards, ``--only
+       structure`` passes on the same database
+   * - crossings
+     - 368 crossings of the antenna FIFO and the resets not listed; with
+       five entries added afterwards, ``--only crossings`` passes (7 of 7
+       items)
+   * - rtl
+     - 2 outputs (``axi_rdata[28]`` and ``[30]``), an SRAM address pin and
+       1,135 registers not matched to the RTL, and 2,569 RTL registers
+       without a partner; the cause is not found yet
+   * - drc
+     - not finished: the kit's deck ran for over an hour and was stopped
+       at the end of the session, so the run gave no verdict and no record
+   * - make check-clock (tree database)
+     - pass
+   * - make check-margins
+     - synthesis 40% (fail), placement 0, tree 0.25 ns; 817 endpoints that
+       met the tree's margin fail after routing; routed WNS -2.365 ns on the
+       project's own extraction
+   * - make fit-rc
+     - fail: the platform's values are 32% to 47% low in R and 14% to 29%
+       low in C, and 469 of the 500 worst paths differ by more than 5%
+
+Hold, which read -2.7 ns with the stock tree, is now within 0.16 ns in the
+functional mode. The setup loss after routing comes mostly from the layer
+values the flow estimates with: against extraction the endpoints lost on
+average 0.235 ns between the tree and routing, and the worst paths are in
+the lane array's windows and the bank slices' row registers. The fitted
+values of ``make fit-rc`` are the next change to the flow. The hand-off
+views (``make views``: LEF, Liberty and SPEF at three corners, netlist, SDC,
+GDS) were written from this database.

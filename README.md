@@ -9,73 +9,85 @@ rebuilt signal from a 4,096-chip buffer in order of power. The block,
 `roslyn_eq`, is built for sky130hd at 80 MHz with nine SRAM macros: eight
 chip-buffer banks in a ring and the user-state memory at its centre.
 
-![placed layout](runs/r04_placed.png)
+![routed layout](runs/r10_routed.png)
 
-Placed layout of run r04 (macros grey, lanes red, lane array orange, CG solver
+Routed layout of run r10 (macros grey, lanes red, lane array orange, CG solver
 purple, correlation dark blue, sequencer light blue, despreader green, chip
 buffer yellow, pass-through stages black at the west and east edges).
 
 ## Targets and results
 
-Figures name the run and commit that made them. Run r04 is the CI run of
-commit 87bbbe9 on a fresh clone; the function figures come from the CI run of
-commit 05d40d1. The clock tree is built (run r06). Global routing has not
-finished on any outline tried (runs r07 and r08), and the block is not signed
-off.
+The block is routed and streamed to GDS (run r10: commit a2bd037, with the
+fill and stream changes of commit 6ee05fa), and it is not signed off. Figures
+name the run that made them. The function figures come from the CI run of
+commit 05d40d1 and from the sign-off run of run r10. The RTL is frozen as it
+stands in commit 87bbbe9 (see the runs table). Every check that fails in
+sign-off stands in `signoff/pending` with its figure.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | CI, 05d40d1 |
+| bench runs against the model | all pass | 12 of 12 pass | CI, 05d40d1; sign-off, r10 |
 | slot of three users, six lanes | at most 46,000 cycles | 45,614 | workload run, CI, 05d40d1 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI, 05d40d1 |
-| coverage | 90% of lines and branches | passes in sign-off | CI, 05d40d1 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 05d40d1 |
-| scan chains | 16, shift through every chain | 16 chains, 17,171 flops, shift passes (`make scan-sim`) | CI, 05d40d1 |
-| standard cells | about 40,000 placed | 107,246 synthesised, 119,137 placed | r04, 87bbbe9 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.29 ns, TNS -2.82 ns | r04, 87bbbe9 |
-| core_clk after the clock tree | met | WNS -1.21 ns, hold -3.00 ns, no repair | r06 (trial e) |
-| clock arrival spread (`make check-clock`) | within the setup uncertainty | core_clk 1.60 ns, ant_clk 0.87 ns, axi_clk 0.18 ns | r06 (trial e) |
-| stage margins | at most 10% of the period | synthesis 40%, placement 0, clock tree 0 | r05, r06 |
-| utilisation by region (`make check-regions`) | centre at most 55% | centre 83.1%, core 63.1% after the tree | r06 |
-| pass-through bus | same latency on all bits, at most 3 cycles | 2 registers on all 136 bits, 3 cycles | `make check-pt-bus`, r06 |
+| coverage | 90% of lines and branches | passes in sign-off | CI, 05d40d1; sign-off, r10 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, a2bd037 |
+| scan chains | 16, shift through every chain | 16 chains, 17,171 flops, shift passes (`make scan-sim`) | CI, a2bd037 |
+| standard cells | about 40,000 placed | 107,246 synthesised, 128,612 routed (fill, decap and taps aside) | r10 |
+| starting utilisation | 45% | 25% of the free core, because routing failed at 45% and 40% (runs r07, r08) | r09, r10 |
+| outline aspect | about 1.5 | 1.50 (core 3,056.7 x 2,037.3 um) | r09, r10 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.86 ns, TNS -25.19 ns | r09 |
+| core_clk after the clock tree | met | WNS -1.13 ns, TNS -70.3 ns, hold met at each corner alone | r10 |
+| clock arrival spread (`make check-clock`) | within the setup uncertainty | core_clk 355 ps, every group and branch within its limit | r10 |
+| stage margins (`make check-margins`) | at most 10% of the period; no endpoint that met it after the tree fails after routing | synthesis 40%, placement 0, clock tree 2%; 817 endpoints lost after routing | r10 |
+| layer RC (`make fit-rc`) | every layer within 5% of OpenRCX, 500 worst paths within 5% | the platform's values are 32% to 47% low in R and 14% to 29% low in C; 469 of 500 paths off by more than 5% | r10 |
+| global routing | no overflow before detailed routing | 2,337 tracks of overflow on met1 to met4 | r10 |
+| detailed routing | clean | 5,379 violations after nine rounds (3,016 on met1) | r10 |
+| antennas | none | 1,460 nets break a rule; antennas are not repaired yet | sign-off, r10 |
+| utilisation by region (`make check-regions`) | centre at most 55% | centre 41.3%; core 36.4% against its 35% limit, channels up to 38% against 30% | r09 (placement) |
+| pass-through bus (`make check-pt-bus`) | same latency on all bits, at most 3 cycles | 2 registers on all 136 bits, 3 cycles | r09 (placement) |
 | bank read path (half cycle, derated SRAM) | met | +2.06 ns, an estimate on the typical-only SRAM view | r04, 87bbbe9 |
-| starting utilisation | 45% | 45.1% of the free core at floorplan | r04 |
-| outline aspect | about 1.5 | 1.50 (core 2,628.0 x 1,751.7 um) | r04 |
-| pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | r04 |
-| constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, 05d40d1 |
-| global routing demand on met1 to met4 | routes without overflow | 90% of the tracks demanded, 190,011 tracks of overflow (40% starting utilisation) | r08 b, 1add61d |
-| global routing, best outline tried | routes without overflow | 5,412 tracks of overflow at 25% starting utilisation, density 0.30 and low layer adjustments; setup after the tree -5.27 ns | r08 d2, 1add61d |
-| routing, GDS, hand-off views, layer RC, IR drop, full sign-off | as specified | not reached | r07, r08 |
+| pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | CI, a2bd037 |
+| constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, a2bd037 |
+| full sign-off, both modes (`signoff run`) | SIGNOFF PASS | not signed off; pass: lock, design, size, bench, coverage, mutants, gatesim, equiv, placement, macros, grid, power, IR drop, corners, parasitics, sdc, constrained, exceptions; fail: slack, electrical, clocks, antenna, routing, lvs, rtl, and structure and crossings until they were listed; the DRC deck did not finish in the run and was stopped | sign-off, r10 |
+| setup and hold, ss 1.60 V 100 C, extracted | met | setup -2.37 ns (1,459 endpoints); hold -0.16 ns in func, -2.63 ns in shift | sign-off, r10 |
+| static IR drop | 3% per rail | passes, an estimate since the SRAM power is the 5 mW per macro of the specification | sign-off, r10 |
+| hand-off views (`make views`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written, Liberty and SPEF for three corners, one session a corner | r10 |
+| clock-domain crossings, port structure | every crossing and constant port listed | fail in the full run; pass with the entries added after it (`--only crossings`, `--only structure`) | sign-off, r10 |
 
 ## Open items
 
-- Routing: global routing did not finish on the committed outline (run r07)
-  nor with the cells spread out of the centre (run r08). With the centre at
-  64% the router still demanded 90% of all met1 to met4 tracks, and the
-  overflow covers every region that holds cells, so the cause is the design's
-  size, not its placement. At 25% starting utilisation on a 3,057 by
-  2,037 um core, with the cells spread to 30% and lower layer adjustments,
-  5,412 tracks still overflow and setup after the tree falls to -5.27 ns.
-  No routed database, GDS, hand-off view, layer RC
-  fit or full `signoff run` exists yet, so `signoff/pending` lists nothing
-  and most sign-off checks have never run.
 - Size: the design synthesises to 107,246 cells against about 40,000. The lane
   count cannot close the gap (a lane is 4% of the total); the CG solver, the
   lane array's windows and selects, the despreader and the correlation unit are
-  over their budgets. `N_LANES` stays at 6, where the throughput target is
-  defined, which departs from the rule of choosing the lane count nearest
-  40,000 cells.
-- Clock tree: 97 clock gates, many nested, leave 1.6 ns of arrival spread on
-  core_clk. Setup repair after the tree did not finish a pass, and hold repair
-  needed more buffers than the channels hold, so the tree stage runs no timing
-  repair (run r06).
+  over their budgets. At the specified 45% starting utilisation global routing
+  demanded 90% of the met1 to met4 tracks (run r08), so the flow places on a
+  25% outline, which departs from the specification. Reducing the design is an
+  architecture change and needs its own review.
+- Routing: 2,337 tracks of global overflow and 5,379 detailed routing
+  violations remain (run r10), most of them met1 shorts. Antennas are not
+  repaired: a repair round after routing rerouted the whole block from the
+  start (run r09), and repair on the global routes rerouted one congested net
+  at a time. Both wait for the ECO stage, which is not written yet.
+- Timing after routing: the flow estimates wires with the platform's layer
+  values, which are 32% to 47% low in resistance against extraction, so 817
+  endpoints that met the tree's margin fail after routing (`make
+  check-margins`, run r10). The fitted values (`make fit-rc`) are not yet used
+  by the flow.
+- The GDS stream places the SRAM layouts off their database positions and
+  drops the metal fill's layers, so LVS compares no connection (sign-off, run
+  r10).
 - Stage margins: synthesis maps with a 7.5 ns target, a 40% margin against the
   10% allowed; a 90% target missed placed timing by 2.3 ns (run r05).
-- Scan hold: hold on the chains' hops between branches of different latency is
-  not repaired.
-- CI took 22 minutes on commit 0a4d4bb, against an aim of 20.
-- The RTL is not frozen, because the size reduction that routing needs is an
-  RTL change (run r08).
+- The clock tree stage leaves hold into axi_clk out of its repair, because a
+  session with both corners gives axi_clk the other corner's latency (run
+  r10). Each corner alone met it there, and sign-off times it.
+- Utilisation by region: repair and tap cells put the placed core 1.4 points
+  over its limit and the channels up to 8 points over the placer's density.
+- DRC: the kit's deck ran for over an hour on run r10's GDS without a result
+  and was stopped, so the full run gave no verdict and wrote no
+  `runs/signoff.csv`.
+- CI took 33 minutes on commit a2bd037 with two detailed routing runs beside
+  it, against an aim of 20 (22 minutes on 295fdaf alone).
 - The SRAM macros have typical-corner timing only; the flow scales them to the
   slow and fast corners by the kit's standard-cell delay ratios (1.709 and
   0.654) on top of the 10% that sign-off asks for, so every figure that rests
@@ -92,8 +104,8 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement and scan stitching with its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement under `build/flow` |
-| `make stitch`, `make cts`, `make grt`, `make drt`, `make gds`, `make views` | the later stages: scan chains, clock tree, global and detailed routing, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
-| `make signoff` | the full `signoff run` in both modes on the routed block, then every own check |
+| `make stitch`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views` | the later stages: scan chains, clock tree, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
+| `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin |
 | `make four-state`, `make scan-sim` | the four-state simulation after reset and the scan shift simulation |
