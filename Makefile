@@ -15,7 +15,7 @@ export FLOW_DIR := $(FLOW)
 
 COMMON := flow/common.tcl flow/tech/cell_lists.tcl flow/tech/cells_dont_use.txt \
 	flow/tech/cells_hold_only.txt flow/tech/cells_clock_only.txt build/tech/setup.tcl
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc flow/tech/sram_derates.tcl
+CONSTRAINTS := constraints/func.sdc flow/tech/sram_derates.tcl
 
 # A stage runs again only when the content of its inputs has changed or its checkpoint is
 # missing: the SHA-256 of the inputs, the settings and the checkpoint it reads is kept
@@ -73,7 +73,7 @@ pdn: pins
 	$(call stage,pdn,flow/pdn.tcl $(COMMON) $(FLOW)/pins.odb,$(FLOW)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/place.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 3 $(FLOW)/place_timing.txt
 
 stitch: place
@@ -81,11 +81,11 @@ stitch: place
 	@grep "^stitch: 16" $(FLOW)/stitch.log
 
 cts: stitch
-	$(call stage,cts,flow/cts.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/stitched.odb,$(FLOW)/cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/stitched.odb,$(FLOW)/cts.odb,$(OPENROAD) flow/cts.tcl)
 	@grep -E "^(wns|tns|worst)" $(FLOW)/cts_timing.txt
 
 grt: cts
-	$(call stage,grt,flow/grt.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,flow/grt.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
 	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
 
 drt: grt

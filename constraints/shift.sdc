@@ -37,12 +37,35 @@ set_load 0.020 [all_outputs]
 set_max_transition 0.75 [current_design]
 
 set core [at_mean_arrival core_clk]
+set ant [at_mean_arrival ant_clk]
 
 # scan chains
-set_input_delay {*}$core -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 20.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold the core_clk flops (the register file's among them) and chain 15
+# the ant_clk flops alone, so each chain's ports are timed against its own clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 20.0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 20.0 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+set_input_delay {*}$ant -max 20.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ant -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ant -max 20.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ant -min 0.0 [get_ports {scan_out[15]}]
+
+# antenna fifo crossing
+# No chain holds flops of both clocks, so every path between core_clk and ant_clk ends on
+# a flop's functional data pin, which the scan enable shuts off while the chains shift.
+# These are the FIFO's synchroniser inputs and its data words, which keep the functional
+# mode's form: a bound of one shift period that ignores clock latency, and no hold check.
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks ant_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks core_clk] -to [get_clocks ant_clk]
+set_false_path -hold -from [get_clocks ant_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ant_clk]
 
 # functional ports
 # While the chains shift, the tester holds the functional inputs still and does not strobe

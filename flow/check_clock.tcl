@@ -13,7 +13,7 @@ if {[llength [$port_net getITerms]] > 64} {
 
 set ::clock_tree_built 1
 read_constraints func ss_100C_1v60
-source $rc_tcl
+source flow/layer_rc.tcl
 
 # parasitics
 # A routed database is extracted with the platform's rules, a placed one estimated.

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/cut_resistance.tcl
 
 set out [expr {[info exists ::env(MARGINS_DIR)] ? $::env(MARGINS_DIR) : "build/rcfit/margins"}]
 set rules [expr {[info exists ::env(RCX_RULES)] ? $::env(RCX_RULES) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre"}]
@@ -37,20 +38,7 @@ if {[info exists ::env(MARGINS_STAGE)]} {
     set ::clock_tree_built [expr {$stage ne "placed"}]
     read_constraints func ss_100C_1v60
     if {$stage eq "routed"} {
-        set tech [ord::get_db_tech]
-        set text [read_text $tech_lef]
-        set cut 0
-        foreach line [split $text "\n"] {
-            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-                set cut 0
-            } elseif {[regexp {^\s*(END|VIA|VIARULE)\s} $line]} {
-                set cut 0
-            } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-                set cut 1
-            } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-                [$tech findLayer $name] setResistance $ohms
-            }
-        }
+        set_cut_resistance
         define_process_corner -ext_model_index 0 max
         extract_parasitics -ext_model_file $rules
         write_spef $out/routed.spef

@@ -85,7 +85,7 @@ if {[dict size $stages] != $pass_bits} {
 set port_net [[$block findBTerm core_clk] getNet]
 set ::clock_tree_built [expr {[llength [$port_net getITerms]] <= 64}]
 read_constraints func ss_100C_1v60
-source $rc_tcl
+source flow/layer_rc.tcl
 if {[[[$block findBTerm "pt_out\[0\]"] getNet] getWire] ne "NULL"} {
     set rules [file join [file dirname $rc_tcl] rcx_patterns.rules]
     if {![file exists $rules]} {

@@ -6,7 +6,7 @@ set start [clock seconds]
 read_repair_libraries
 read_db $flow_dir/stitched.odb
 read_constraints func ss_100C_1v60
-source $rc_tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/cut_resistance.tcl
 set start [clock seconds]
 
 set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$flow_dir/final.odb"}]
@@ -31,23 +32,7 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 
 # cut resistance from the technology LEF
-# set_layer_rc -via writes into the database's cut layers (via3 and via4 come out ten and
-# sixty times too low with the platform's values), and the extractor reads them from there.
-set file [open $tech_lef]
-set text [read $file]
-close $file
-set cut 0
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set cut 0
-    } elseif {[regexp {^\s*(END|VIA|VIARULE)\s} $line]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        [$tech findLayer $name] setResistance $ohms
-    }
-}
+set_cut_resistance
 
 # extraction
 set step [clock seconds]

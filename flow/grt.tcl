@@ -8,7 +8,7 @@ read_repair_libraries
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints func ss_100C_1v60
-source $rc_tcl
+source flow/layer_rc.tcl
 restrict_cells
 
 # SRAM input pins get the gate area of the run-time LEF copies that sign-off reads, so

@@ -7,7 +7,7 @@ read_db $flow_dir/pdn.odb
 read_constraints func ss_100C_1v60
 check_constraints
 
-source $rc_tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 restrict_cells
 set_placement_padding -masters $tie_master -left 1 -right 1

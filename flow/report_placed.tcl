@@ -5,7 +5,7 @@ source flow/common.tcl
 read_libraries ss_100C_1v60
 read_db $flow_dir/placed.odb
 read_constraints func ss_100C_1v60
-source $rc_tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
 

@@ -22,6 +22,14 @@ set modules [lsearch -all -inline -not $sources *_pkg.sv]
 read_slang --threads 4 --keep-hierarchy --top roslyn_eq -G N_LANES=$lanes {*}$packages {*}$modules
 hierarchy -check -top roslyn_eq
 
+# Register arrays become flip-flops word by word before synth's memory passes can join all
+# words of an array into one wide word (qv[0][100] for qv[4][4]), so that every flip-flop
+# keeps the RTL's name, array[word][bit], and sign-off pairs it with its RTL register.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, hierarchy kept so that every lane keeps its own name and registers
 synth -top roslyn_eq -booth -noabc
 opt_clean -purge
