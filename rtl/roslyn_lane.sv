@@ -203,6 +203,14 @@ module roslyn_lane (
   logic        cs_last;
   logic [63:0] cs_re;
   logic [63:0] cs_im;
+  // Only the tree's variable bits are stored. Bits 31:26 of its sum row are 1 and bits
+  // 35:32 and 63:59 (carry bits 3:0 and 31:27) are 0 for every operand, so synthesis
+  // replaces registers there with constants. Left as registers without a reset, their
+  // power-up value would reach the accumulator in the RTL but not in the netlist.
+  logic [25:0] cs_sum_re;
+  logic [25:0] cs_sum_im;
+  logic [22:0] cs_carry_re;
+  logic [22:0] cs_carry_im;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,9 +225,14 @@ module roslyn_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    cs_re <= tree_re;
-    cs_im <= tree_im;
+    cs_sum_re   <= tree_re[25:0];
+    cs_sum_im   <= tree_im[25:0];
+    cs_carry_re <= tree_re[58:36];
+    cs_carry_im <= tree_im[58:36];
   end
+
+  assign cs_re = {5'd0, cs_carry_re, 4'd0, 6'b111111, cs_sum_re};
+  assign cs_im = {5'd0, cs_carry_im, 4'd0, 6'b111111, cs_sum_im};
 
   // accumulate: one carry-save level, then one prefix add
   logic [31:0] acc_re;

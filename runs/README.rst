@@ -203,3 +203,19 @@ acted on:
   own review first.
 - The divider's remainder path misses setup by 1.13 ns after the clock tree
   (run r10) and by 0.86 ns at placement.
+
+Changes after the freeze
+------------------------
+
+- ``rtl/roslyn_lane.sv`` stores only the variable bits of the carry-save
+  registers. Reason: sign-off's rtl check on run r13's stitched netlist
+  (``--only rtl``) found 48 registers whose next state differs from the RTL.
+  These are bits 26 and 27 of every lane's accumulators and dump registers.
+  The synthesis log shows why. The tree's sum bits 31:26 are always 1, and
+  its carry bits 3:0 and 31:27 are always 0. Synthesis replaced those
+  registers (no reset) with tie cells. The RTL kept them, so their power-up
+  value could reach the accumulator, which has no reset either. The bench
+  passes unchanged (16 of 16 items, slot 45,614 cycles), and mutants and
+  coverage pass. The rtl check then passes on run r16's stitched netlist
+  (7 of 8 items; the eighth was the stale pending row). 255 of 52,425
+  compare points rest on 20,000 random cycles, not on proof.
