@@ -38,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt finish gds views check-placed check-placed-fault early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt finish eco gds views check-placed check-placed-fault early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -94,6 +94,11 @@ drt: grt
 
 finish: drt
 	$(call stage,finish,flow/finish.tcl $(COMMON) $(FLOW)/routed.odb,$(FLOW)/final.odb,$(OPENROAD) flow/finish.tcl)
+
+# Trial ECO on the routed database: repair on extracted parasitics and an incremental
+# route, written to eco.odb. It is not in the chain: finish still reads routed.odb.
+eco: drt
+	$(call stage,eco,flow/eco.tcl flow/cut_resistance.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/routed.odb,$(FLOW)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
 # The GDS, streamed from the routed DEF with the kit's cell and SRAM layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

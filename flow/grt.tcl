@@ -59,9 +59,12 @@ global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose \
     -allow_congestion -congestion_iterations $congestion_rounds
 stage_time "global route" $step
 
-# Antennas are repaired after detailed routing. Repaired here, 5,610 diodes went into
-# 4,486 nets, and rerouting those nets through the overflow took over 15 minutes of the
-# first round of five.
+# Antennas are not repaired here. Repaired on the global routes (repair_antennas
+# -iterations 5 -ratio_margin 30), the first round inserted about 4,000 diodes and 1,000
+# jumpers, and the incremental global route of the 5,195 nets that they touched, through
+# the overflow that is left, had not ended after 65 minutes (run r13). A run with more
+# rip-up rounds (40 in place of 8) took 40 minutes and left 6,571 tracks of overflow
+# against 7,915, so the overflow is not removed that way either. Antennas stay open.
 
 # decap and fill
 # Filled before detailed routing, so that no filler cell lands beside a finished wire.

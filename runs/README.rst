@@ -186,6 +186,50 @@ routing. Area is the standard-cell area as placed.
      - 128,612 besides fill, decap and taps
      - not counted
      - r10_tree_and_signoff.rst
+   * - r10b
+     - r10's database, GDS streamed by commit 602bbfb
+     - full sign-off, DRC and LVS ended
+     - -2.37 (sign-off, ss)
+     - -1,176 (sign-off, ss)
+     - -0.16 (func); -2.63 (shift)
+     - as r10
+     - 12 of 15 rule groups broken (kit's deck)
+     - as r10
+     - not counted
+     - r11_to_r16.rst
+   * - r11
+     - 04f7008 (fitted layer values, register names kept)
+     - GDS; sign-off cut off before drc, lvs, rtl
+     - -3.15 (sign-off, ss)
+     - -2,269 (sign-off, ss)
+     - -0.12 (func); -0.38 (shift)
+     - 7,915 tracks
+     - 10,881 after nine rounds
+     - not counted
+     - not counted
+     - r11_to_r16.rst
+   * - r12, r13, r15
+     - 04f7008 with one change each: memory in R0, none, macro edges on the routing grid
+     - global route
+     - -2.753, -2.848, -3.328 (tree)
+     - -784, -2,330, -1,490 (tree)
+     - not timed alone
+     - 30,266; 7,915; 9,557 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r11_to_r16.rst
+   * - r16b
+     - 8a9b56b (carry-save registers), flow of the next commit
+     - GDS, hand-off views; sign-off started, not ended in the session
+     - -4.31 (global route)
+     - -2,312 (global route)
+     - not timed alone
+     - 5,569 tracks
+     - 10,093 after eight rounds
+     - not counted
+     - not counted
+     - r11_to_r16.rst
 
 RTL freeze
 ==========

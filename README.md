@@ -17,12 +17,16 @@ buffer yellow, pass-through stages black at the west and east edges).
 
 ## Targets and results
 
-The block is routed and streamed to GDS (run r10: commit a2bd037, with the
-fill and stream changes of commit 6ee05fa), and it is not signed off. Figures
-name the run that made them. The function figures come from the CI run of
-commit 05d40d1 and from the sign-off run of run r10. The RTL is frozen as it
-stands in commit 87bbbe9 (see the runs table). Every check that fails in
-sign-off stands in `signoff/pending` with its figure.
+The block is routed and streamed to GDS, and it is not signed off. The
+latest route is run r16b: the RTL of commit 8a9b56b with the flow of the
+commit that records it. The last sign-off run to end, DRC and LVS
+included, is r10b, on run r10's database (commit a2bd037, with the stream
+fixed in commit 602bbfb). `runs/signoff.csv` holds r10b's figures. Each
+figure names the run that made it. The function figures come from CI runs,
+named by commit. The RTL was frozen at commit 87bbbe9. One change since
+then, to the carry-save registers (commit 8a9b56b), has its reason in the
+runs table. Every check that fails in sign-off stands in `signoff/pending`
+with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,10 +43,11 @@ sign-off stands in `signoff/pending` with its figure.
 | core_clk after the clock tree | met | WNS -1.13 ns, TNS -70.3 ns, hold met at each corner alone | r10 |
 | clock arrival spread (`make check-clock`) | within the setup uncertainty | core_clk 355 ps, every group and branch within its limit | r10 |
 | stage margins (`make check-margins`) | at most 10% of the period; no endpoint that met it after the tree fails after routing | synthesis 40%, placement 0, clock tree 2%; 817 endpoints lost after routing | r10 |
-| layer RC (`make fit-rc`) | every layer within 5% of OpenRCX, 500 worst paths within 5% | the platform's values are 32% to 47% low in R and 14% to 29% low in C; 469 of 500 paths off by more than 5% | r10 |
-| global routing | no overflow before detailed routing | 2,337 tracks of overflow on met1 to met4 | r10 |
-| detailed routing | clean | 5,379 violations after nine rounds (3,016 on met1) | r10 |
-| antennas | none | 1,460 nets break a rule; antennas are not repaired yet | sign-off, r10 |
+| layer RC (`make fit-rc`) | every layer within 5% of OpenRCX, 500 worst paths within 5% | with the fitted values the flow now uses, every layer is within 5%, and 40 of 500 paths are off by more than 5% (worst 11%) | r10 |
+| global routing | no overflow before detailed routing | 5,569 tracks of overflow, mostly over bank 3 and the user-state memory, where no layer has capacity left (r10: 2,337) | r16b |
+| detailed routing | clean | 10,093 violations after eight rounds (r10: 5,379) | r16b |
+| antennas | none | 1,343 nets break a rule; repair on the global routes did not end in 65 minutes (r13) | sign-off, r16b |
+| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes; 255 of 52,425 points rest on 20,000 random cycles | `--only rtl`, r16 stitched netlist |
 | utilisation by region (`make check-regions`) | centre at most 55% | centre 41.3%; core 36.4% against its 35% limit, channels up to 38% against 30% | r09 (placement) |
 | pass-through bus (`make check-pt-bus`) | same latency on all bits, at most 3 cycles | 2 registers on all 136 bits, 3 cycles | r09 (placement) |
 | bank read path (half cycle, derated SRAM) | met | +2.06 ns, an estimate on the typical-only SRAM view | r04, 87bbbe9 |
@@ -63,19 +68,30 @@ sign-off stands in `signoff/pending` with its figure.
   demanded 90% of the met1 to met4 tracks (run r08), so the flow places on a
   25% outline, which departs from the specification. Reducing the design is an
   architecture change and needs its own review.
-- Routing: 2,337 tracks of global overflow and 5,379 detailed routing
-  violations remain (run r10), most of them met1 shorts. Antennas are not
-  repaired: a repair round after routing rerouted the whole block from the
-  start (run r09), and repair on the global routes rerouted one congested net
-  at a time. Both wait for the ECO stage, which is not written yet.
-- Timing after routing: the flow estimates wires with the platform's layer
-  values, which are 32% to 47% low in resistance against extraction, so 817
-  endpoints that met the tree's margin fail after routing (`make
-  check-margins`, run r10). The fitted values (`make fit-rc`) are not yet used
-  by the flow.
-- The GDS stream places the SRAM layouts off their database positions and
-  drops the metal fill's layers, so LVS compares no connection (sign-off, run
-  r10).
+- Routing: 5,569 tracks of global overflow and 10,093 detailed routing
+  violations remain (run r16b). Every overflowing edge over bank 3 and the
+  user-state memory has no capacity on any layer. The cause is placement:
+  40 lane nets cross bank 3, because the lanes lie on both sides of it, and
+  80 nets cross the memory, among them its write data (runs/r11_to_r16.rst).
+  These routes are the wires that LVS finds over the SRAMs' inner metal.
+  Turning the memory to R0, aligning the macro edges to the routing grid,
+  and 40 rip-up rounds were tried; none removed the overflow (runs r12, r15,
+  r13).
+- Antennas (1,343 nets, r16b) are not repaired. On the global routes the
+  repair's incremental route did not end in 65 minutes (r13).
+- ECO (`make eco`, a trial outside the chain): on r16b it repaired setup
+  from -3.60 to -3.02 ns (TNS -1,659 to -821 ns) and hold to +0.02 ns, and
+  cut slew misses from 2,883 to 1,219. Every incremental detailed route
+  then stopped with DRT-1231, a pin without an access point, on four tries
+  in a row, and the fifth was stopped at the end of the session. No ECO
+  database exists.
+- DRC and LVS: figures of r10b, the last sign-off run that ended. The deck
+  finds 12 of 15 rule groups broken, most at the router's shorts. LVS finds
+  wires over the SRAMs and 136 shorts.
+- Timing: the flow now estimates wires with the fitted layer values, so
+  placement sees the delay that used to appear only after routing. Setup is
+  -4.31 ns at global route (r16b), worst into the lanes' operand registers
+  from the chip buffer.
 - Stage margins: synthesis maps with a 7.5 ns target, a 40% margin against the
   10% allowed; a 90% target missed placed timing by 2.3 ns (run r05).
 - The clock tree stage leaves hold into axi_clk out of its repair, because a
@@ -83,9 +99,6 @@ sign-off stands in `signoff/pending` with its figure.
   r10). Each corner alone met it there, and sign-off times it.
 - Utilisation by region: repair and tap cells put the placed core 1.4 points
   over its limit and the channels up to 8 points over the placer's density.
-- DRC: the kit's deck ran for over an hour on run r10's GDS without a result
-  and was stopped, so the full run gave no verdict and wrote no
-  `runs/signoff.csv`.
 - CI took 33 minutes on commit a2bd037 with two detailed routing runs beside
   it, against an aim of 20 (22 minutes on 295fdaf alone).
 - The SRAM macros have typical-corner timing only; the flow scales them to the
@@ -104,7 +117,7 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement and scan stitching with its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement under `build/flow` |
-| `make stitch`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views` | the later stages: scan chains, clock tree, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
+| `make stitch`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains, clock tree, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
 | `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin |
