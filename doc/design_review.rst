@@ -32,7 +32,7 @@ built yet is named as such.
      - Budget recounted with 86 blocks a pass, windows preloaded and pass
        changes of at most 8 cycles, which gives 45,597 cycles and a margin
        of 403. As built, a pass is 171 rounds of 8 cycles (1,368 cycles).
-     - workload (SLOT_CYCLES 45,614 against 46,000)
+     - workload, second slot (SLOT_CYCLES 45,904 against 46,000)
    * - R2
      - One CG iteration for three users needed 128 port-1 reads per user
        plus a first-residual pass, at least 2,112 cycles against the 1,440

@@ -322,8 +322,9 @@ class Scenario:
 def case_workload():
     case = Case("workload", 101)
     users = [User(0, 0, 30, TWO_SF4), User(1, 300, 18, TWO_SF4), User(2, 700, 11, TWO_SF4)]
-    scenario = Scenario(case, users)
-    case.phase(scenario.taps(0), scenario.chips(0))
+    scenario = Scenario(case, users, slots=2)
+    for index in range(2):
+        case.phase(scenario.taps(index), scenario.chips(index))
     case.read(CHECK_SLOT)
     return case, scenario
 

@@ -588,9 +588,24 @@ module roslyn_eq_tb;
     check_slot_cycles(2);
   endtask
 
+  // The first solve of each user after reset starts from x = 0 without the first residual
+  // pass, so the figure is read after the second slot.
   task automatic run_workload();
     logic [31:0] value;
-    run_standard("workload", 0, 1, 3);
+    load_case("workload");
+    if (phases != 2)
+      abort("case workload must have two phases");
+    u_antenna.interval = 1;
+    write_case_regs();
+    run_phase(0, 0);
+    reg_read(RegSlotCycles, value);
+    $display("slot 1 cycles %0d", value[16:0]);
+    run_phase(1, 0);
+    drain_symbols();
+    check_case_registers();
+    check_idle();
+    check_slot_cycles(3);
+
     reg_read(RegSlotCycles, value);
     $display("FIGURE slot_cycles %0d", value[16:0]);
     if (value[16:0] > SlotCycleLimit)
