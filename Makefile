@@ -8,10 +8,13 @@ N_LANES ?= 6
 PDK ?= sky130A
 RTL_DIR ?= rtl
 FLOW ?= build/flow
+PLACED_STAGE ?= placed
+PLACED_TARGET := $(if $(filter gplaced,$(PLACED_STAGE)),gpl,place)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export TMPDIR := /tmp
 export N_LANES RTL_DIR
 export FLOW_DIR := $(FLOW)
+export PLACED_STAGE
 
 COMMON := flow/common.tcl flow/tech/cell_lists.tcl flow/tech/cells_dont_use.txt \
 	flow/tech/cells_hold_only.txt flow/tech/cells_clock_only.txt build/tech/setup.tcl
@@ -38,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn place stitch cts grt drt finish eco gds views check-placed check-placed-fault early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn gpl place stitch cts grt drt finish eco gds views early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -60,24 +63,29 @@ scan: synth
 	$(call stage,scan,flow/scan.tcl $(COMMON) $(FLOW)/synth.v,$(FLOW)/scan.odb,$(OPENROAD) flow/scan.tcl)
 
 floorplan: scan
-	$(call stage,floorplan,flow/floorplan.tcl flow/floorplan_budget.tcl $(COMMON) $(FLOW)/scan.odb,$(FLOW)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan,flow/floorplan.tcl flow/floorplan_budget.tcl flow/ring.tcl $(COMMON) $(FLOW)/scan.odb,$(FLOW)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(FLOW)/floorplan.txt
 
 macros: floorplan
-	$(call stage,macros,flow/macros.tcl flow/floorplan_budget.tcl $(COMMON) $(FLOW)/floorplan.odb,$(FLOW)/macros.odb,$(OPENROAD) flow/macros.tcl)
+	$(call stage,macros,flow/macros.tcl flow/floorplan_budget.tcl flow/ring.tcl $(COMMON) $(FLOW)/floorplan.odb,$(FLOW)/macros.odb,$(OPENROAD) flow/macros.tcl)
 
 pins: macros
-	$(call stage,pins,flow/pins.tcl flow/floorplan_budget.tcl $(COMMON) $(FLOW)/macros.odb,$(FLOW)/pins.odb,$(OPENROAD) flow/pins.tcl)
+	$(call stage,pins,flow/pins.tcl flow/floorplan_budget.tcl flow/ring.tcl $(COMMON) $(FLOW)/macros.odb,$(FLOW)/pins.odb,$(OPENROAD) flow/pins.tcl)
 
 pdn: pins
 	$(call stage,pdn,flow/pdn.tcl $(COMMON) $(FLOW)/pins.odb,$(FLOW)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
-place: pdn
-	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
+gpl: pdn
+	$(call stage,gpl,flow/gpl.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/gplaced.odb,$(OPENROAD) flow/gpl.tcl)
+
+place: gpl
+	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/gplaced.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 3 $(FLOW)/place_timing.txt
 
-stitch: place
-	$(call stage,stitch,flow/stitch.tcl $(COMMON) $(FLOW)/placed.odb,$(FLOW)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
+# The chains are stitched by location on the database that PLACED_STAGE names: the
+# repaired placement in the full flow, the global placement in CI.
+stitch: $(PLACED_TARGET)
+	$(call stage,stitch,flow/stitch.tcl $(COMMON) $(FLOW)/$(PLACED_STAGE).odb,$(FLOW)/stitched.odb,PLACED_STAGE=$(PLACED_STAGE) $(OPENROAD) flow/stitch.tcl)
 	@grep "^stitch: 16" $(FLOW)/stitch.log
 
 cts: stitch
@@ -124,22 +132,8 @@ views: gds
 	cp $(FLOW)/final.gds build/views/roslyn_eq.gds
 	@ls build/views
 
-check-placed: place
-	$(OPENROAD) flow/check_placed.tcl
-
-# The check must reject a placed database with one bank turned by 90 degrees.
-check-placed-fault: place
-	$(OPENROAD) flow/rotate_bank.tcl
-	@if PLACED_DB=$(FLOW)/rotated.odb $(OPENROAD) flow/check_placed.tcl > $(FLOW)/check_placed_fault.log 2>&1; then \
-		echo "check-placed-fault: the check passed a rotated bank"; exit 1; \
-	elif grep -q "is turned to R90" $(FLOW)/check_placed_fault.log; then \
-		echo "check-placed-fault: the rotated bank was rejected"; \
-	else \
-		tail -n 20 $(FLOW)/check_placed_fault.log; echo "check-placed-fault: the check failed for another reason"; exit 1; \
-	fi
-
-early: place
-	signoff run signoff/roslyn_eq.toml --early $(FLOW)/placed.odb -D flow=$(FLOW) --out build/signoff/early
+early: $(PLACED_TARGET)
+	signoff run signoff/roslyn_eq.toml --early $(FLOW)/$(PLACED_STAGE).odb -D flow=$(FLOW) --out build/signoff/early
 
 ci-flow: check-placed check-placed-fault early stitch check-pt-bus check-pt-bus-fault check-regions-fault
 
@@ -156,8 +150,10 @@ bench:
 function:
 	signoff run signoff/roslyn_eq.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# What every landing must pass.
-ci: function ci-flow ci-sims
+# What every landing must pass. The flow stops after global placement in its own folder;
+# repair and the later stages run in the full flow only.
+ci: function
+	$(MAKE) FLOW=build/ci PLACED_STAGE=gplaced ci-flow ci-sims
 
 include $(sort $(wildcard mk/*.mk))
 

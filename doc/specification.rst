@@ -159,8 +159,9 @@ plus the 7 chips that the last outputs need) and sends 512 equalised chips
 to the despreader. The reconvolution pass that follows rewrites chips a to
 a + 511. With six lanes and three users a slot must take at most 46,000
 core cycles from the start of the correlation job to the last write-back.
-The workload run of the testbench measures 45,614 (see Cycle budget). The
-figure of the last completed slot is kept in register SLOT_CYCLES.
+The workload run of the testbench measures 45,904 in a steady-state slot
+(see Cycle budget). The figure of the last completed slot is kept in
+register SLOT_CYCLES.
 
 Correlation
 -----------
@@ -943,115 +944,178 @@ Scan shift runs at 20 MHz, with every clock port at 50 ns.
 Floorplan
 =========
 
-The core is a rectangle about 1.5 times wider than tall. The eight chip-buffer
-banks form a ring of three columns and three rows with the centre position
-left for logic: three banks along the north edge, three along the south edge
-and one at each end of the middle row. The centre region, between the
-middle-row banks and the inner edges of the north and south rows, holds the
-user-state memory with the lane array to its east, the read mux, the CG
-solver and the correlation store. The eight-bank read mux thus converges on
-one point. If the lane array does not fit the centre, the lanes that do not
-fit are placed in the horizontal channels beside it, never spread around the
-ring.
+Every SRAM blocks met1 to met4 over its whole area, and signals route on
+those four layers only, so a macro away from the core edge is an island
+that every crossing net must route around. The banks therefore form an edge
+ring: each bank is flush with the core edge, and the logic is one connected
+region. The first floorplan, a three-by-three grid of banks with the
+user-state memory in the centre, left the logic in channels between macro
+islands and overflowed the global router by 2,300 to 5,600 tracks over the
+memory and the middle-row bank, also at 25% utilization (runs r10 to r16b).
 
-The outline follows from the synthesised cell area (see Area budget). The core
-width sets the two vertical channels and the core height the two horizontal
-ones, the upper one taller by the pass-through bus. No channel may be
-narrower than 60 um, below which the bank pins do not route. The channels
-hold each bank's slice at its port-0 side, the antenna FIFO, the despreader,
-the registers and the pass-through stages. The edge channel on the outer
-sides takes the tie cells of the banks' port 1, and its rows remain long
-enough for tap cells after the keep-out. Rows inside a keep-out, and rows
-shorter than the 14 um tap distance, are removed.
-
-.. list-table:: Outline of run r01
+.. list-table:: Macro positions
    :header-rows: 1
-   :widths: 40 60
-
-   * - item
-     - size
-   * - core
-     - 2,620.6 x 1,746.2 um (aspect 1.50)
-   * - die
-     - 2,640.9 x 1,768.0 um, a pin margin of 10.1 um at the sides and
-       10.9 um at the top and bottom
-   * - vertical channels
-     - 265.9 um
-   * - lower horizontal channel
-     - 171.4 um
-   * - upper horizontal channel
-     - 285.6 um, of which 115.6 um is added for the pass-through bus
-   * - edge channel
-     - 19.8 um at the sides, 19.0 um at the top and bottom
-   * - keep-out around every macro
-     - 5.52 um (12 sites) left and right, 5.44 um (2 rows) above and below
-
-Banks are placed in R0, MX, MY or R180 only, never turned by 90 degrees,
-because their met4 pins lie on the top and bottom edges. Port 0 is on the
-bottom edge and the lower left edge in R0. Every bank turns it toward the
-channel that leads to the centre, with the side pins toward the nearer
-vertical channel or, in the middle row, toward the centre. Bank b holds the
-chips with address bits 11:9 equal to b.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 34 22 16 28
 
    * - position
      - macro
      - orientation
-     - port 0
-   * - north row, west to east
-     - banks 0, 1, 2
-     - MY, R0, R0
-     - bottom edge, side pins toward the vertical channel east of bank 0
-       (bank 0) or west of the bank (banks 1 and 2)
-   * - east end of the middle row
+     - port 0 faces
+   * - north row, west end
+     - bank 0
+     - MY
+     - core (data), gap to bank 1 (controls)
+   * - north row, second
+     - bank 1
+     - R0
+     - core, gap to bank 0
+   * - north row, third
+     - user-state memory, 40 um below the core edge
+     - MX
+     - channel along the north edge (write port), core (read port)
+   * - north row, east end
+     - bank 2
+     - R0
+     - core, gap to the memory
+   * - middle of the east edge
      - bank 3
      - R0
-     - bottom edge toward the lower channel, side pins toward the centre
-   * - south row, west to east
-     - banks 6, 5, 4
-     - R180, MX, MX
-     - top edge, side pins toward the vertical channel east of bank 6
-       (bank 6) or west of the bank (banks 5 and 4)
-   * - west end of the middle row
+     - lower pocket (data), core (controls)
+   * - south row, east end
+     - bank 4
+     - MX
+     - core, south opening
+   * - south row, second
+     - bank 5
+     - MX
+     - core, gap to bank 6
+   * - south row, west end
+     - bank 6
+     - R180
+     - core, gap to bank 5
+   * - middle of the west edge
      - bank 7
      - MY
-     - bottom edge toward the lower channel, side pins toward the centre
-   * - centre, one channel east of bank 7
-     - user-state memory
-     - MX
-     - read port (top and right edges in R0) toward the lower channel and
-       the lane array
+     - lower pocket (data), core (controls)
 
-The pass-through bus runs in the upper horizontal channel. Its 136 met3
-tracks at 0.68 um pitch, of which 80% remain usable after the router's layer
-adjustment, make that channel 115.6 um taller than the lower one. ``pt_in``
-is on the west edge and ``pt_out`` on the east edge, bit i of both at the
-same height. The flow moves each stage's flip-flops to its edge of the core,
-two to a row at the height of their own pins, and detailed placement
-legalises them. The placed design is checked to hold every stage flip-flop in
-the upper channel within 700 um of its edge. In run r01 stage 0 lies within
-25.3 um of the west core edge and stage 1 within 35.9 um of the east core
-edge. The segment between the two columns, about 2.56 mm of repeated met3
-across the core, then has a full cycle, and the segments to the pins are
-short.
+Bank b holds the chips with address bits 11:9 equal to b, so consecutive
+banks are neighbours around the ring. In R0 a bank has its port 0 data pins
+on the bottom edge and its port 0 controls (``clk0``, ``csb0``, ``web0`` and
+the upper address bits, met3) on the left edge, 40 to 185 um up. The
+orientations turn both toward the core or a gap, never toward the core edge.
+Banks are never turned by 90 degrees, because their met4 pins lie on the top
+and bottom edges. The unused port 1 inputs (11 per bank, on the top and
+right edges in R0) are tied. Where they face the core edge, the tie nets
+route in the pin margin between core and die.
 
-The antenna pins enter through the north mouth of the west vertical channel
-and the tap-link pins through the north mouth of the east one. The
-soft-symbol, ``core_clk``, reset, test and scan pins leave through the south
-mouth of the west vertical channel, and the AXI pins with ``axi_phase``
-through the south mouth of the east one. Pins on the north and south edges are
-on met2, and pins on the west and east edges on met3. Each group is spread in
-name order along its stretch of edge, two tracks apart where it fits. Soft
-blockages keep the columns of tracks that the north and south pins feed free
-of cells from the core edge through the bank row.
+The user-state memory has pins on all four edges and uses both ports, so it
+sits 40 um below the north core edge. Mirrored, its read data, read clock
+and most read address bits face the core, and the capture registers of the
+read data sit under it. Its write port faces the channel along the north
+edge, which holds the registers that drive it.
 
-The power grid uses met1 rails, met4 vertical straps and met5 horizontal
-straps. The met5 straps are the block's supply pins ``VPWR`` and ``VGND``.
-They cross the banks and connect to the macros' met4 supply rings. Signals
-route on met1 to met4 only, and met5 carries nothing but the grid.
+Each macro is then moved inward by less than one track pitch to the
+position that puts the most signal pins on the tracks of their layer. The
+met3 side pins of every macro share one offset and all lie on tracks. The
+met4 pins on the bottom and top edges follow no common grid, and about a
+quarter of them can lie on a track.
+
+Gaps of 40 um between adjacent macros (one in the south row, three in the
+north row) are pin channels. They carry the macros' side pins, the north
+pins, the memory's write nets and the supply straps, and a soft placement
+blockage keeps global placement out of them. The south row leaves one
+opening of about 560 um between banks 5 and 4. The west and east banks leave
+pockets of about 250 um above and below them. Rows within the 5.52 um by
+5.44 um keep-out of a macro, and rows shorter than the 14 um tap distance,
+are removed.
+
+Outline
+-------
+
+The outline follows from the standard-cell area after scan replacement and
+the specified starting utilization of 45% of the placeable core. The
+placeable core is the core less the macros, their keep-outs and the blocked
+pin channels. These take an area that does not depend on the core height,
+because the banks are flush with the edges. The core width is the north
+row, three banks, the memory and three gaps. The height then follows from
+the area, and the die adds the pin margin.
+
+.. list-table:: Outline, run e2
+   :header-rows: 1
+   :widths: 44 56
+
+   * - item
+     - size
+   * - standard cells after scan replacement
+     - 913,343 um2
+   * - core width, 3 x 683.1 + 479.78 + 3 x 40.02 um
+     - 2,649.14 um
+   * - macros, keep-outs and pin channels
+     - 2,585,548 um2
+   * - placeable core, 913,343 / 0.45
+     - 2,033,280 um2 (starting utilization 44.9%)
+   * - core height, (2,033,280 + 2,585,548) / 2,649.14 on whole rows
+     - 1,743.52 um (core aspect 1.52)
+   * - pin margin
+     - 15.18 um at the sides, 16.32 um at the top and bottom
+   * - die
+     - 2,679.50 x 1,776.16 um, 4,759,221 um2 (aspect 1.51)
+   * - central region between the rows
+     - 910.4 um tall
+   * - pockets beside the west and east banks
+     - 247.0 um tall
+   * - south opening
+     - 559.8 um wide
+
+Units
+-----
+
+Global placement puts the units by their connections. The lane array, the
+CG solver, the correlation unit and the sequencer form the centre, under the
+user-state memory, whose read data feeds every lane each cycle. Each bank
+slice sits at its bank's port 0 pins, and the read mux tree merges from the
+slices toward the lane array. The antenna FIFO and the tap receiver sit
+under the north row near their pins, and the despreader, the output queue
+and the register file in the south opening.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - pins
+     - place
+   * - ``ant_*``
+     - north edge, over the gap between banks 0 and 1
+   * - ``tap_*``
+     - north edge, over the gap between the memory and bank 2
+   * - ``pt_in``
+     - west edge, in the upper pocket, 1.36 um apart (twice the met3 pitch)
+   * - ``pt_out``
+     - east edge, at the heights of ``pt_in``
+   * - ``sym_*``, ``core_clk``, resets, ``test_mode``, scan
+     - south edge, west half of the south opening
+   * - ``axi_*``
+     - south edge, east half of the south opening
+
+Pins on the north and south edges are on met2 and pins on the west and east
+edges on met3, each group spread in name order, two tracks apart where it
+fits. Bit i of ``pt_in`` and ``pt_out`` are at the same height. The bus
+crosses the core on met3, the horizontal layer. The flow moves each stage's
+flip-flops to its edge of the core, two to a row at the height of their own
+pins, and detailed placement legalizes them. The edge segments then close
+in the 5.6 ns that the port budget and the uncertainty leave, and the
+middle segment has a full period.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+The met5 straps are the block's supply pins ``VPWR`` and ``VGND``. They cross
+the macros and connect to the macros' met4 supply rings. Signals route on
+met1 to met4 only, and met5 carries nothing but the grid.
 
 .. list-table::
    :header-rows: 1
@@ -1254,19 +1318,24 @@ window and vectors are loaded while the current pass ends.
    * - sum of the jobs
      -
      - 45,445
-   * - slot measured by the workload run of the testbench (SLOT_CYCLES)
+   * - first slot after reset, measured by the workload run (SLOT_CYCLES)
      -
      - 45,614
-   * - margin of the measured slot against the 46,000-cycle limit
+   * - second slot, measured by the workload run (SLOT_CYCLES)
      -
-     - 386
+     - 45,904
+   * - margin of the second slot against the 46,000-cycle limit
+     -
+     - 96
 
-The measured slot exceeds the sum of the jobs by 169 cycles of pass changes,
-pipeline fill and the last write-backs, less the overlap of the first filter
-pass with the end of the solve. The workload run is the first slot after
-reset, in which every solve starts from x = 0 without a first-residual
-matrix pass. A later slot adds one matrix pass of 48 cycles per user and the
-residual update, which the measured figure does not include.
+The first slot after reset exceeds the sum of the jobs by 169 cycles of pass
+changes, pipeline fill and the last write-backs, less the overlap of the
+first filter pass with the end of the solve. In that slot every solve starts
+from x = 0 without a first-residual matrix pass. Every later slot adds that
+pass and the residual update, 290 cycles with three users, so the workload
+run processes two slots of the same users and its figure is the second,
+steady-state slot. Its margin of 96 cycles is the throughput margin of the
+block.
 
 The same rules give the other lane counts, which are judged against the
 53,333-cycle slot only. Their solve has not been measured. With seven lanes

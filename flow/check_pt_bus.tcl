@@ -53,6 +53,10 @@ proc trace {bit} {
     return [list error "has no port within 64 cells" $registers $inversions]
 }
 
+set pass_bits [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {pt_in\[*}]]
+if {$pass_bits == 0} {
+    error "$database has no pt_in port"
+}
 set stages {}
 set counts {}
 for {set bit 0} {$bit < $pass_bits} {incr bit} {

@@ -1,65 +1,61 @@
+# Floorplan budget: the edge ring of the specification's floorplan section.
+#
+# Every SRAM blocks met1 to met4 over its whole area, so a macro away from the core edge
+# is an island that every crossing net must route around. All eight banks are therefore
+# flush with the core edge, and the logic is one connected region:
+#   north row, west to east: bank (MY), bank (R0), user-state memory (MX), bank (R0)
+#   south row, west to east: bank (R180), bank (MX), opening for the south pins, bank (MX)
+#   middle of the west edge: bank (MY); middle of the east edge: bank (R0)
+# Each orientation turns the bank's port 0 data (bottom edge in R0) and port 0 controls
+# (left edge in R0) toward the core or a gap, never toward the core edge.
+
 # outline
-# Standard cells fill 25% of the free core (core less macros and keep-outs) at the floorplan,
-# not the 45% of the specification. At 45% and at 40% the global router demanded 90% of the
-# met1 to met4 tracks, with overflow over every region that holds cells (runs r07 and r08),
-# because the design is over twice its planned size. Taps, repair buffers and the clock
-# tree add 7 to 10 points before routing.
-set target_utilization 0.25
-set target_aspect 1.5
+# The standard cells after scan replacement fill this share of the placeable core: the
+# core less the macros, their keep-outs and the soft-blocked pin channels between adjacent
+# macros. The core width is the north row (three banks, the memory and three gaps); the
+# height follows from the area.
+set target_utilization 0.45
 
-# ring of banks
-# Three columns of banks with two vertical channels, three rows with two horizontal
-# channels. The centre position of the middle row is left to the user-state memory and
-# the lane array. The outline sets the channels: the width fixes the vertical ones and the
-# height the horizontal ones, so the centre region grows with the cells it must hold.
-set bank_columns 3
-set bank_rows 3
+# gap between adjacent macros: a routing channel for the macros' side pins, the north
+# pins and the memory's write nets, about 70 signal nets and the supply straps
+set gap_width 40.0
 
-# outer edge channel
-# It holds the tie cells of each bank's unused port 1. After the keep-out its rows are
-# still over 14 um long, so they get tap cells.
-set edge_channel 20.0
+# the user-state memory sits this far below the north core edge; the channel above it
+# holds the registers that drive its write port (bottom edge in R0, top in MX)
+set memory_drop 40.0
 
-# keep-out around every macro: 12 sites and 2 rows
+# pin margin between the core and the die edge: the tie nets of the banks' unused port 1
+# pins that face the core edge route here, from tie cells in the nearest rows
+set pin_margin 15.0
+
+# keep-out around every macro on the sides that face the core: 12 sites and 2 rows
 set halo_x 5.52
 set halo_y 5.44
 
-# narrowest channel between macros; below this the bank pins do not route
-set minimum_channel 60.0
-
 # pass-through bus
-# The 136 bits cross the die on met3 in the upper horizontal channel. At 0.68 um pitch,
-# with 80% of the met3 tracks left after the router's layer adjustment, they need 115.6 um,
-# so that channel is made this much taller than the lower one.
-set pass_bits 136
-set met3_pitch 0.68
-set met3_usable 0.8
-set pass_extra [expr {$pass_bits * $met3_pitch / $met3_usable}]
+# It enters on the west edge and leaves on the east edge at one height, in the upper
+# pockets between the corner banks and the west and east banks, and crosses on met3 (the
+# horizontal layer) at twice the met3 pitch.
+set pass_pitch 1.36
 
 # pass-through stages
-# Each stage is placed at its edge of the upper channel, at the height of its pins, well
-# within the 700 um that lets the segment between pin and register close in the 5.6 ns
-# that the 6.5 ns port budget and the uncertainty leave of the period.
+# Each stage is placed at its edge of the upper pocket, at the height of its own pins,
+# well within the 700 um that lets the segment between pin and register close in the
+# 5.6 ns that the 6.5 ns port budget and the uncertainty leave of the period.
 set pass_stage_reach 700.0
 
-# regions
-# Cell areas below are the planned unit sizes at about 10 um2 a cell after scan replacement.
-# The floorplan prints the figures of the netlist it reads.
-#   centre (beside the user-state memory, 0.19 mm2): lanes, lane array, correlation, CG
-#     solver, sequencer and the read mux, 28,000 cells, 0.28 mm2, so 0.51 mm2 at 55%
-#   upper channel: slices of the three north banks, both pass-through stages, antenna
-#     FIFO, 2,500 cells, 0.025 mm2, besides the 136 met3 tracks of the bus
-#   lower channel: slices of the three south banks and the two middle-row banks, 2,000
-#     cells, 0.02 mm2
-#   channel mouths: tap receiver (north-east), despreader and symbol queue (south-west),
-#     register file (south-east), 8,000 cells, 0.08 mm2
-# The channels hold far more than their units need at 45%, so repair buffers and lanes that
-# do not fit the centre go there.
+# global placement density
+# The placeable core starts at 45%. Taps, repair buffers and the clock tree add 7 to 16
+# points before routing; the bins are held to 55%, so that the logic stays together
+# (short wires) while the densest units, the lane array and the CG solver, are not packed
+# beyond what met1 to met4 can route.
+set place_density 0.65
+
+# region budgets, against which the region check judges the placed design
+# centre: the region between the north and south rows and the west and east banks,
+#   holding the lane array, CG solver, correlation and sequencer under the memory
+# pockets: above and below the west and east banks, holding bank slices
+# opening: the south opening, holding the despreader, the output queue and the registers
+# north channel: above the user-state memory, holding its write registers
 set centre_density 0.55
 set centre_units {*lane* *cg* *corr* *seq*}
-
-# global placement density
-# The placer sees about 30% density on average (25% of the free core, tap cells and the
-# soft blockages over the pin columns). Its bins are held to 30%, which spreads the lane
-# array and the CG solver, the densest logic in wires per area (run r08, trial d).
-set place_density 0.30

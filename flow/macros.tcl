@@ -1,68 +1,121 @@
 source flow/common.tcl
 source flow/floorplan_budget.tcl
+source flow/ring.tcl
 set start [clock seconds]
 
 read_db $flow_dir/floorplan.odb
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set micron [$block getDbUnitsPerMicron]
-foreach name {edge_x edge_y vertical_channel lower_channel upper_channel} {
-    set $name [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block floorplan_$name]]
+set grid [$tech getManufacturingGrid]
+proc property {name} {
+    global block
+    return [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block floorplan_$name]]
 }
+set gap [property gap]
 set core [$block getCoreArea]
-set core_x [expr {double([$core xMin]) / $micron}]
-set core_y [expr {double([$core yMin]) / $micron}]
+set x0 [expr {double([$core xMin]) / $micron}]
+set y0 [expr {double([$core yMin]) / $micron}]
+set W [expr {double([$core dx]) / $micron}]
+set H [expr {double([$core dy]) / $micron}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
 
-# macros by master, banks in chip order
-set banks {}
-set memories {}
-foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] \
-        [lindex $sram_masters 0] {lappend banks $inst} \
-        [lindex $sram_masters 1] {lappend memories $inst}
-}
-set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$block findInst $name}]
-if {[llength $banks] != 8 || [llength $memories] != 1} {
-    error "expected 8 chip-buffer banks and 1 user-state memory"
-}
-set master [[lindex $banks 0] getMaster]
-set bank_width [expr {double([$master getWidth]) / $micron}]
-set bank_height [expr {double([$master getHeight]) / $micron}]
+lassign [ring_macros $block] banks memory
+set bank_master [[lindex $banks 0] getMaster]
+set memory_master [$memory getMaster]
+set bank_w [expr {double([$bank_master getWidth]) / $micron}]
+set bank_h [expr {double([$bank_master getHeight]) / $micron}]
+set memory_w [expr {double([$memory_master getWidth]) / $micron}]
+set memory_h [expr {double([$memory_master getHeight]) / $micron}]
+set plan [ring_plan $x0 $y0 $W $H $bank_w $bank_h $memory_w $memory_h $gap $memory_drop $row_height]
 
-# ring positions
-# Clockwise from the north-west corner, so that consecutive banks are neighbours. Every
-# bank turns its port 0 (bottom edge and lower left edge in R0) to the channel that leads
-# to the centre: the north row keeps it on its bottom edge, the south row mirrors it to
-# the top, and the side pins face the nearer vertical channel. The middle-row banks keep
-# port 0 on the bottom edge, toward the lower channel that the pass-through bus leaves
-# free, with the side pins toward the centre.
-set column_x {}
-for {set column 0} {$column < 3} {incr column} {
-    lappend column_x [expr {$core_x + $edge_x + $column * ($bank_width + $vertical_channel)}]
-}
-set row_y [list [expr {$core_y + $edge_y}] \
-    [expr {$core_y + $edge_y + $bank_height + $lower_channel}] \
-    [expr {$core_y + $edge_y + 2 * $bank_height + $lower_channel + $upper_channel}]]
-set ring {
-    0 2 MY   1 2 R0   2 2 R0
-    2 1 R0
-    2 0 MX   1 0 MX   0 0 R180
-    0 1 MY
-}
-foreach bank $banks {column row orientation} $ring {
-    place_macro -macro_name [$bank getName] -orientation $orientation \
-        -location [list [lindex $column_x $column] [lindex $row_y $row]]
+# tracks of each routing layer: origin and step of the first pattern, in dbu
+proc track_pattern {layer} {
+    global block
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    if {[$tech_layer getDirection] eq "VERTICAL"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    return [list $origin $step [$tech_layer getWidth] [$tech_layer getDirection]]
 }
 
-# user-state memory
-# In the centre, on the middle row, one channel east of the west middle bank, with the
-# lane array to its east. Mirrored in x, its read port (top and right edges in R0) faces
-# the lane array and the lower channel.
-set memory [lindex $memories 0]
-place_macro -macro_name [$memory getName] -orientation MX \
-    -location [list [expr {[lindex $column_x 1]}] [lindex $row_y 1]]
+# Signal pins of a placed macro that lie on a routing layer's edge across its tracks:
+# for each, the coordinate across the tracks and the slack that a wire has inside the pin.
+proc pin_positions {inst} {
+    set vertical {}
+    set horizontal {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set layer [[$shape getTechLayer] getName]
+        set box [$iterm getBBox]
+        lassign [track_pattern $layer] origin step width direction
+        if {$direction eq "VERTICAL"} {
+            lappend vertical [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box dx] - $width) / 2}] $origin $step]
+        } else {
+            lappend horizontal [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box dy] - $width) / 2}] $origin $step]
+        }
+    }
+    return [list $vertical $horizontal]
+}
 
-foreach inst [concat $banks $memories] {
+# number of pins whose track-wide wire fits inside the pin after a shift of the macro
+proc on_track {pins shift} {
+    set count 0
+    foreach pin $pins {
+        lassign $pin centre slack origin step
+        set offset [expr {($centre + $shift - $origin) % $step}]
+        if {min($offset, $step - $offset) <= $slack} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# best shift, inward from the nominal place, within one track step
+proc best_shift {pins direction} {
+    global grid
+    if {![llength $pins]} {
+        return [list 0 0]
+    }
+    set step [lindex $pins 0 3]
+    set best [list 0 [on_track $pins 0]]
+    for {set shift $grid} {$shift < $step} {incr shift $grid} {
+        set count [on_track $pins [expr {$direction * $shift}]]
+        if {$count > [lindex $best 1]} {
+            set best [list [expr {$direction * $shift}] $count]
+        }
+    }
+    return $best
+}
+
+# place every macro in its ring position and orientation, then shift it inward by less than
+# one track so that most of its pins lie on the tracks of their layer
+set report [open $flow_dir/macros.txt w]
+foreach inst [concat $banks [list $memory]] {role orient flush sx sy} $ring_roles {
+    lassign [dict get $plan $role] x y
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    lassign [pin_positions $inst] vertical horizontal
+    set before [expr {[on_track $vertical 0] + [on_track $horizontal 0]}]
+    lassign [best_shift $vertical $sx] shift_x count_x
+    lassign [best_shift $horizontal $sy] shift_y count_y
+    $inst setLocation [expr {round($x * $micron) + $shift_x}] [expr {round($y * $micron) + $shift_y}]
     $inst setPlacementStatus FIRM
+    odb::dbStringProperty_create $inst ring_role $role
+    set line [format "%-11s %-4s %-44s at %9.3f %9.3f, shifted %+.3f %+.3f um: %d of %d pins on track (%d before)" \
+        $role $orient [$inst getName] [expr {double([[$inst getBBox] xMin]) / $micron}] \
+        [expr {double([[$inst getBBox] yMin]) / $micron}] [expr {double($shift_x) / $micron}] \
+        [expr {double($shift_y) / $micron}] [expr {$count_x + $count_y}] \
+        [expr {[llength $vertical] + [llength $horizontal]}] $before]
+    puts $report $line
+    puts "macros: $line"
 }
 
 # keep-outs and taps
@@ -71,28 +124,44 @@ foreach inst [concat $banks $memories] {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 tapcell -distance 14 -tapcell_master $tap_master
 
-# legality
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set placed {}
-foreach inst [concat $banks $memories] {
+# pin channels
+# The gaps between adjacent macros carry the macros' side pins, the north pins and the
+# memory's write nets. Soft blockages keep global placement out of them, so that the
+# router does not overflow at their mouths; repair buffers may still go there.
+set boxes {}
+foreach inst [concat $banks [list $memory]] {
     set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$inst getOrient] ni {R0 MX MY R180}} {
-        error "[$inst getName] is turned to [$inst getOrient]"
-    }
+    dict set boxes [ring_role $inst] [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $micron}}]
+}
+foreach gap [ring_gaps $boxes $x0 $y0 $W $H $halo_x] {
+    lassign $gap name box
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
+        [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
+    $blockage setSoft
+    set line [format "pin channel %-9s %.2f x %.2f um, soft placement blockage" $name [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    puts $report $line
+    puts "macros: $line"
+}
+close $report
+
+# legality
+set placed {}
+foreach inst [concat $banks [list $memory]] {
+    set box [$inst getBBox]
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         error "[$inst getName] lies off the manufacturing grid"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         error "[$inst getName] lies outside the core"
     }
-    foreach {other other_corners} $placed {
-        lassign $other_corners x1 y1 x2 y2
+    foreach {other corners} $placed {
+        lassign $corners x1 y1 x2 y2
         if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
             error "[$inst getName] overlaps $other"
         }
     }
-    lappend placed [$inst getName] $corners
+    lappend placed [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 write_db $flow_dir/macros.odb

@@ -1,35 +1,30 @@
 source flow/common.tcl
 source flow/floorplan_budget.tcl
+source flow/ring.tcl
 set start [clock seconds]
 
 read_db $flow_dir/macros.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-foreach name {edge_x edge_y vertical_channel lower_channel upper_channel} {
-    set $name [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block floorplan_$name]]
-}
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $micron}]
 set die_height [expr {double([$die yMax]) / $micron}]
-set core [$block getCoreArea]
-set core_x [expr {double([$core xMin]) / $micron}]
-set core_y [expr {double([$core yMin]) / $micron}]
-set bank [[ord::get_db] findMaster [lindex $sram_masters 0]]
-set bank_width [expr {double([$bank getWidth]) / $micron}]
-set bank_height [expr {double([$bank getHeight]) / $micron}]
 
-# channel mouths on the die edge
-set west_mouth [list [expr {$core_x + $edge_x + $bank_width + $halo_x}] \
-    [expr {$core_x + $edge_x + $bank_width + $vertical_channel - $halo_x}]]
-set east_mouth [list [expr {$core_x + $edge_x + 2 * $bank_width + $vertical_channel + $halo_x}] \
-    [expr {$core_x + $edge_x + 2 * $bank_width + 2 * $vertical_channel - $halo_x}]]
-set upper_band [list [expr {$core_y + $edge_y + 2 * $bank_height + $lower_channel + $halo_y}] \
-    [expr {$core_y + $edge_y + 2 * $bank_height + $lower_channel + $upper_channel - $halo_y}]]
+# macro boxes by ring role, in um
+lassign [ring_macros $block] banks memory
+foreach inst [concat $banks [list $memory]] {
+    set box [$inst getBBox]
+    set edges([ring_role $inst]) [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $micron}}]
+}
+proc edge {role side} {
+    global edges
+    return [lindex $edges($role) [lsearch {x1 y1 x2 y2} $side]]
+}
 
 # Pins of one group go along one stretch of an edge, in name order, on the tracks of
 # the edge's layer, two tracks apart where they fit.
 proc spread_pins {ports edge stretch} {
-    global die_width die_height spans
+    global die_width die_height
     lassign $stretch low high
     if {$edge in {north south}} {
         set layer met2
@@ -59,42 +54,39 @@ proc spread_pins {ports edge stretch} {
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set along [expr {$along + $step}]
     }
-    lappend spans [list $edge $first [expr {$along - $step}]]
+    puts [format "pins: %3d on the %s edge from %.2f to %.2f um, %.2f um apart" [llength $names] $edge $first [expr {$along - $step}] $step]
 }
 
 # pins are centred half their depth inside the die edge
 suppress_message PPL 70
-set spans {}
 
-# antenna samples and channel taps, north
-spread_pins [get_ports ant_*] north $west_mouth
-spread_pins [get_ports tap_*] north $east_mouth
+# north: antenna samples over the gap between the north-west and north banks, above the
+# antenna FIFO; channel taps over the gap between the memory and the north-east bank,
+# above the tap receiver, which writes into the memory. The gap between the north bank
+# and the memory carries the memory's write nets.
+spread_pins [get_ports ant_*] north [list [edge north-west x2] [edge north x1]]
+spread_pins [get_ports tap_*] north [list [edge memory x2] [edge north-east x1]]
 
-# pass-through bus, west and east at the same heights
-spread_pins [get_ports pt_in*] west $upper_band
-spread_pins [get_ports pt_out*] east $upper_band
-
-# soft symbols, clocks, resets and test, south-west; registers, south-east
-spread_pins [get_ports {sym_* core_clk rst_core_n rst_ant_n test_mode scan_en scan_in* scan_out*}] south $west_mouth
-spread_pins [get_ports axi_*] south $east_mouth
-
-# channel mouths
-# The columns of tracks that the north and south pins feed are kept free of cells, from the
-# core edge through the bank row, by soft blockages: global placement leaves them to the
-# routes, and repair buffers may still go there.
-foreach span $spans {
-    lassign $span edge low high
-    if {$edge eq "north"} {
-        set y1 [expr {$core_y + $edge_y + 2 * $bank_height + $lower_channel + $upper_channel}]
-        set y2 [expr {double([$core yMax]) / $micron}]
-    } elseif {$edge eq "south"} {
-        set y1 $core_y
-        set y2 [expr {$core_y + $edge_y + $bank_height}]
-    } else {
-        continue
-    }
-    create_blockage -region [list [expr {$low - 1.0}] $y1 [expr {$high + 1.0}] $y2] -soft
+# pass-through bus: west and east at the same heights, in the upper pockets between the
+# west (east) bank and the north-west (north-east) bank, at twice the met3 pitch
+set low [expr {max([edge west y2], [edge east y2]) + $halo_y}]
+set high [expr {min([edge north-west y1], [edge north-east y1]) - $halo_y}]
+set bus [expr {[llength [get_ports pt_in*]] * $pass_pitch}]
+if {$high - $low < $bus} {
+    error [format "the upper pockets are %.1f um tall, the pass-through bus needs %.1f um" [expr {$high - $low}] $bus]
 }
+spread_pins [get_ports pt_in*] west [list $low $high]
+spread_pins [get_ports pt_out*] east [list $low $high]
+
+# south, in the opening between the south and south-east banks: soft symbols, clocks,
+# resets and test in its west half, above the despreader and output queue; registers in
+# its east half
+set opening_low [edge south x2]
+set opening_high [edge south-east x1]
+set opening_middle [expr {($opening_low + $opening_high) / 2}]
+spread_pins [get_ports {sym_* core_clk rst_core_n rst_ant_n test_mode scan_en scan_in* scan_out*}] south \
+    [list $opening_low $opening_middle]
+spread_pins [get_ports axi_*] south [list $opening_middle $opening_high]
 
 set unplaced {}
 foreach term [$block getBTerms] {

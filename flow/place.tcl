@@ -3,65 +3,25 @@ source flow/floorplan_budget.tcl
 set start [clock seconds]
 
 read_libraries ss_100C_1v60
-read_db $flow_dir/pdn.odb
+read_db $flow_dir/gplaced.odb
 read_constraints func ss_100C_1v60
-check_constraints
-
 source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 restrict_cells
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# global placement
-# Timing-driven, without the router's congestion model: with the layer adjustments of
-# routing it inflates cells around the macros and packs the channels.
-set step [clock seconds]
-global_placement -timing_driven -density $place_density -skip_io
-stage_time "global placement" $step
-
-# pass-through stages
-# Each stage's flops are moved in bit order to their edge of the upper channel, at the
-# height of their own pins and two to a row. Detailed placement legalizes them.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {stage prefix} {u_pt_stage0 pt_in u_pt_stage1 pt_out} {
-    set moved 0
-    foreach cell [all_registers -edge_triggered -cells] {
-        set name [get_full_name $cell]
-        if {![string match $stage/* $name]} {
-            continue
-        }
-        if {![regexp {\[(\d+)\][^\[]*$} $name -> bit]} {
-            error "$name carries no bit index"
-        }
-        set pin [lindex [[$block findBTerm "$prefix\[$bit\]"] getBPins] 0]
-        set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
-        set inst [sta::sta_to_db_inst $cell]
-        set width [[$inst getMaster] getWidth]
-        set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
-        set x [expr {$prefix eq "pt_in" ? [$core xMin] + ($bit % 2) * $width : [$core xMax] - ($bit % 2 + 1) * $width}]
-        $inst setLocation $x $y
-        incr moved
-    }
-    puts "place: $moved flops of $stage moved to the $prefix edge"
-}
-
-# ports, ties and electrical repair
-set step [clock seconds]
-estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-# buffer_ports leaves out inputs under case analysis; the test controls switch in shift mode.
-foreach name {test_mode scan_en} {
-    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] -buffer_name ${name}_input
-}
-repair_tie_fanout -separation 5 $tie_master/LO
-repair_tie_fanout -separation 5 $tie_master/HI
+# electrical repair
 # Scan enable reaches all 17,171 scan flops. Its case value in the functional mode hides
-# that load from repair, so the case is lifted while the net is buffered.
+# that load from repair, so the case is lifted while the net is buffered. Gain buffering
+# of the high-fanout nets runs first and without parasitics: after an estimate on a
+# database that was read in, -buffer_gain stops with EST-0104, and repair_design without
+# it had not buffered scan enable after 20 minutes. The second pass repairs slew and
+# capacitance on the estimated wires.
+set step [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design -buffer_gain 4.0
+estimate_parasitics -placement
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 stage_time "electrical repair" $step
@@ -118,6 +78,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_p
 }
 close $file
 puts [exec head -n 3 $report]
+
+# The constraint check comes last: a timing update from it on the database as read
+# stops the later parasitics estimates with EST-0104. The global placement stage checks
+# the same constraints before any repair.
+check_constraints
 
 write_db $flow_dir/placed.odb
 stage_time place $start

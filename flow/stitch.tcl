@@ -2,7 +2,7 @@ source flow/common.tcl
 set start [clock seconds]
 
 read_libraries ss_100C_1v60
-read_db $flow_dir/placed.odb
+read_db $flow_dir/[expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "placed"}].odb
 set block [ord::get_db_block]
 
 # clock root of each flop

@@ -1,10 +1,32 @@
 PHYSCHECKS ?= build/physchecks
 
-.PHONY: check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault
 
-check-regions check-regions-fault: DB ?= $(FLOW)/placed.odb
+.PHONY: check-placed check-placed-fault check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault
+
+# Fault runs of the floorplan check outside CI, one faulty database each; check-placed-faults
+# runs them all, with the turned bank of CI.
+PLACED_FAULTS := flush port0 memory rows tie pin channel keepout overlap outside utilization outline layers scan pass
+.PHONY: check-placed-faults $(addprefix check-placed-fault-,$(PLACED_FAULTS))
+
+check-regions check-regions-fault: DB ?= $(FLOW)/$(PLACED_STAGE).odb
 check-clock check-clock-fault: DB ?= $(FLOW)/cts.odb
-check-pt-bus check-pt-bus-fault: DB ?= $(FLOW)/placed.odb
+check-pt-bus check-pt-bus-fault: DB ?= $(FLOW)/$(PLACED_STAGE).odb
+$(addprefix check-placed-fault-,$(PLACED_FAULTS)): DB ?= $(FLOW)/$(PLACED_STAGE).odb
+
+check-placed: $(PLACED_TARGET)
+	PLACED_DB=$(FLOW)/$(PLACED_STAGE).odb $(OPENROAD) flow/check_placed.tcl
+
+# The check must reject a placed database with the north-west bank turned by 90 degrees.
+check-placed-fault: $(PLACED_TARGET)
+	PLACED_DB=$(FLOW)/$(PLACED_STAGE).odb ROTATED_DB=$(FLOW)/rotated.odb $(OPENROAD) flow/rotate_bank.tcl
+	@if PLACED_DB=$(FLOW)/rotated.odb $(OPENROAD) flow/check_placed.tcl > $(FLOW)/check_placed_fault.log 2>&1; then \
+		echo "check-placed-fault: the check passed a rotated bank"; exit 1; \
+	elif grep -q "is turned to R90" $(FLOW)/check_placed_fault.log; then \
+		echo "check-placed-fault: the rotated bank was rejected"; \
+	else \
+		tail -n 20 $(FLOW)/check_placed_fault.log; echo "check-placed-fault: the check failed for another reason"; exit 1; \
+	fi
+
 
 check-regions:
 	CHECK_DB=$(DB) $(OPENROAD) flow/check_regions.tcl
@@ -16,14 +38,18 @@ check-pt-bus:
 	CHECK_DB=$(DB) $(OPENROAD) flow/check_pt_bus.tcl
 
 # Faulty databases, written under $(PHYSCHECKS) from the database in SOURCE_DB.
-# crowded channel: 100,000 um2 of lane cells moved into the south-west mouth
-define physchecks_crowded_channel
+# crowded pocket: 100,000 um2 of lane cells moved into the pocket below the east bank
+define physchecks_crowded_pocket
 read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
 set block [ord::get_db_block]
-set west [[$$block findInst {u_cbuf/g_bank\[6\].u_bank/u_sram/u_macro}] getBBox]
-set east [[$$block findInst {u_cbuf/g_bank\[5\].u_bank/u_sram/u_macro}] getBBox]
-set x [expr {([$$west xMax] + [$$east xMin]) / 2}]
-set y [expr {([$$west yMin] + [$$west yMax]) / 2}]
+foreach inst [$$block getInsts] {
+    if {[[$$inst getMaster] isBlock]} {
+        set box([ring_role $$inst]) [$$inst getBBox]
+    }
+}
+set x [expr {([$$box(east) xMin] + [[$$block getCoreArea] xMax]) / 2}]
+set y [expr {([$$box(south-east) yMax] + [$$box(east) yMin]) / 2}]
 set moved 0.0
 foreach inst [$$block getInsts] {
     if {$$moved < 1e5 && [string match *lane* [$$inst getName]]} {
@@ -70,15 +96,196 @@ foreach term [concat [$$output getITerms] [$$output getBTerms]] {
 write_db $$::env(FAULT_DB)
 endef
 
-export physchecks_crowded_channel physchecks_late_bank_clock physchecks_bypassed_stage
+# Faulty databases of the floorplan check, one finding each.
+# flush: the east bank moved 10 um in from the east core edge
+define physchecks_placed_flush
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block east]
+set box [$$inst getBBox]
+$$inst setPlacementStatus PLACED
+$$inst setLocation [expr {[$$box xMin] - 10 * [$$block getDbUnitsPerMicron]}] [$$box yMin]
+write_db $$::env(FAULT_DB)
+endef
+
+# port0: the north-west bank in R0 in its place, its port 0 controls on the west core edge
+define physchecks_placed_port0
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block north-west]
+set box [$$inst getBBox]
+lassign [list [$$box xMin] [$$box yMin]] x y
+$$inst setPlacementStatus PLACED
+$$inst setOrient R0
+$$inst setLocation $$x $$y
+write_db $$::env(FAULT_DB)
+endef
+
+# memory: the user-state memory raised flush with the north core edge, closing its channel
+define physchecks_placed_memory
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block memory]
+set box [$$inst getBBox]
+$$inst setPlacementStatus PLACED
+$$inst setLocation [$$box xMin] [expr {[[$$block getCoreArea] yMax] - [$$box getDY]}]
+write_db $$::env(FAULT_DB)
+endef
+
+# rows: the rows of the channel above the user-state memory removed
+define physchecks_placed_rows
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block memory]
+set box [$$inst getBBox]
+foreach row [$$block getRows] {
+    set bounds [$$row getBBox]
+    if {[$$bounds yMin] >= [$$box yMax] && [$$bounds xMin] < [$$box xMax] && [$$bounds xMax] > [$$box xMin]} {
+        odb::dbRow_destroy $$row
+    }
+}
+write_db $$::env(FAULT_DB)
+endef
+
+# tie: csb1 of the north-east bank disconnected from its tie net
+define physchecks_placed_tie
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block north-east]
+[$$inst findITerm csb1] disconnect
+write_db $$::env(FAULT_DB)
+endef
+
+# pin: ant_clk moved from the north edge to the south edge at the same x
+define physchecks_placed_pin
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set shape [lindex [[lindex [[$$block findBTerm ant_clk] getBPins] 0] getBoxes] 0]
+set x [expr {([$$shape xMin] + [$$shape xMax]) / 2.0 / [$$block getDbUnitsPerMicron]}]
+place_pin -pin_name ant_clk -layer met2 -location [list $$x 0] -pin_size {0.28 1.0} -force_to_die_boundary
+write_db $$::env(FAULT_DB)
+endef
+
+# channel: the soft blockage over the pin channel between the south-west and south banks removed
+define physchecks_placed_channel
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block south]
+set south [[$$inst getBBox] xMin]
+foreach blockage [$$block getBlockages] {
+    set box [$$blockage getBBox]
+    if {abs([$$box xMax] - $$south) < 10000 && [$$box yMin] == [[$$block getCoreArea] yMin]} {
+        odb::dbBlockage_destroy $$blockage
+    }
+}
+write_db $$::env(FAULT_DB)
+endef
+
+# keepout: one lane cell moved 2 um east of the west bank, inside its keep-out
+define physchecks_placed_keepout
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block west]
+set box [$$inst getBBox]
+foreach inst [$$block getInsts] {
+    if {[string match *lane* [$$inst getName]]} {
+        $$inst setLocation [expr {[$$box xMax] + 2000}] [expr {[$$box yMin] + 100000}]
+        break
+    }
+}
+write_db $$::env(FAULT_DB)
+endef
+
+# overlap: the user-state memory moved 50 um west, over the north bank
+define physchecks_placed_overlap
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block memory]
+set box [$$inst getBBox]
+$$inst setPlacementStatus PLACED
+$$inst setLocation [expr {[$$box xMin] - 50000}] [$$box yMin]
+write_db $$::env(FAULT_DB)
+endef
+
+# outside: the south-west bank moved 5 um below the core
+define physchecks_placed_outside
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set inst [ring_find $$block south-west]
+set box [$$inst getBBox]
+$$inst setPlacementStatus PLACED
+$$inst setLocation [$$box xMin] [expr {[[$$block getCoreArea] yMin] - 5000}]
+write_db $$::env(FAULT_DB)
+endef
+
+# utilization: the recorded cell area of the floorplan raised by a fifth
+define physchecks_placed_utilization
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set property [odb::dbDoubleProperty_find $$block floorplan_cell_area]
+$$property setValue [expr {1.2 * [odb::dbDoubleProperty_getValue $$property]}]
+write_db $$::env(FAULT_DB)
+endef
+
+# outline: the die made a fifth taller
+define physchecks_placed_outline
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set die [$$block getDieArea]
+$$block setDieArea [odb::Rect grown [$$die xMin] [$$die yMin] [$$die xMax] [expr {[$$die yMin] + round(1.2 * [$$die dy])}]]
+write_db $$::env(FAULT_DB)
+endef
+
+# layers: signals allowed up to met5
+define physchecks_placed_layers
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+$$block setMaxRoutingLayer [[[[ord::get_db] getTech] findLayer met5] getRoutingLevel]
+write_db $$::env(FAULT_DB)
+endef
+
+# scan: a plain flop without scan added in the core
+define physchecks_placed_scan
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set core [$$block getCoreArea]
+set inst [odb::dbInst_create $$block [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_1] plain_flop]
+$$inst setLocation [expr {([$$core xMin] + [$$core xMax]) / 2}] [expr {([$$core yMin] + [$$core yMax]) / 2}]
+$$inst setPlacementStatus PLACED
+write_db $$::env(FAULT_DB)
+endef
+
+# pass: stage 0's bit 0 moved to the middle of the core
+define physchecks_placed_pass
+read_db $$::env(SOURCE_DB)
+set block [ord::get_db_block]
+set core [$$block getCoreArea]
+set x [expr {([$$core xMin] + [$$core xMax]) / 2}]
+set y [expr {([$$core yMin] + [$$core yMax]) / 2}]
+[$$block findInst {u_pt_stage0/q\[0\]_reg}] setLocation $$x $$y
+write_db $$::env(FAULT_DB)
+endef
+
+export physchecks_crowded_pocket physchecks_late_bank_clock physchecks_bypassed_stage
+export $(addprefix physchecks_placed_,$(PLACED_FAULTS))
 
 # Arguments: name, fault script variable, check script, line that the rejection must print.
+# The floorplan check reads PLACED_DB, the others CHECK_DB.
 define physcheck_fault
 	@mkdir -p $(PHYSCHECKS)
 	@printf '%s\n' "$$$(2)" > $(PHYSCHECKS)/$(1)_fault.tcl
 	@SOURCE_DB=$(DB) FAULT_DB=$(PHYSCHECKS)/$(1)_fault.odb $(OPENROAD) $(PHYSCHECKS)/$(1)_fault.tcl > $(PHYSCHECKS)/$(1)_fault_make.log 2>&1 || \
 		{ tail -n 20 $(PHYSCHECKS)/$(1)_fault_make.log; echo "$(1): the faulty database was not written"; exit 1; }
-	@if CHECK_DB=$(PHYSCHECKS)/$(1)_fault.odb $(OPENROAD) $(3) > $(PHYSCHECKS)/$(1)_fault.log 2>&1; then \
+	@if CHECK_DB=$(PHYSCHECKS)/$(1)_fault.odb PLACED_DB=$(PHYSCHECKS)/$(1)_fault.odb $(OPENROAD) $(3) > $(PHYSCHECKS)/$(1)_fault.log 2>&1; then \
 		echo "$@: the check passed the faulty database"; exit 1; \
 	elif grep -E -q '$(4)' $(PHYSCHECKS)/$(1)_fault.log; then \
 		grep -E '$(4)' $(PHYSCHECKS)/$(1)_fault.log; \
@@ -89,10 +296,32 @@ define physcheck_fault
 endef
 
 check-regions-fault:
-	$(call physcheck_fault,regions,physchecks_crowded_channel,flow/check_regions.tcl,^south-west mouth .* FAIL$$)
+	$(call physcheck_fault,regions,physchecks_crowded_pocket,flow/check_regions.tcl,^FAIL east lower pocket at )
 
 check-clock-fault:
 	$(call physcheck_fault,clock,physchecks_late_bank_clock,flow/check_clock.tcl,^u_cbuf/g_bank\[3\]\.u_bank/u_sram/u_macro/clk0 .* FAIL$$)
 
 check-pt-bus-fault:
 	$(call physcheck_fault,pt_bus,physchecks_bypassed_stage,flow/check_pt_bus.tcl,^FAIL bit 7 passes 1 registers)
+
+# Lines that the floorplan check must print for each faulty database.
+placed_fault_line_flush := ^FAIL macro .* \(east\) lies 1[0-9]\.[0-9]+ um from the east core edge, not flush
+placed_fault_line_port0 := ^FAIL bank .* \(north-west, R0\): [0-9]+ port 0 pins face the west core edge
+placed_fault_line_memory := ^FAIL the memory lies 0\.[0-9]+ um below the north core edge
+placed_fault_line_rows := ^FAIL the channel above the memory holds 0 rows across its width; [1-9][0-9]* fit
+placed_fault_line_tie := ^FAIL bank .* port 1 input csb1 is open
+placed_fault_line_pin := ^FAIL pin ant_clk is on the south side, not north
+placed_fault_line_channel := ^FAIL pin channel sw-s .* has no soft placement blockage
+placed_fault_line_keepout := ^FAIL cell .* lies in a macro keep-out
+placed_fault_line_overlap := ^FAIL macro .* overlaps
+placed_fault_line_outside := ^FAIL macro .* \(south-west\) leaves the core
+placed_fault_line_utilization := ^FAIL floorplan utilization 0\.5[0-9]+ is off the
+placed_fault_line_outline := ^FAIL the die (takes .* over the|aspect .* lies outside)
+placed_fault_line_layers := ^FAIL the highest signal routing layer is met5
+placed_fault_line_scan := ^FAIL flop plain_flop .* has no scan
+placed_fault_line_pass := ^FAIL u_pt_stage0/q\[0\]_reg lies outside
+
+$(addprefix check-placed-fault-,$(PLACED_FAULTS)): check-placed-fault-%: $(PLACED_TARGET)
+	$(call physcheck_fault,placed_$*,physchecks_placed_$*,flow/check_placed.tcl,$(placed_fault_line_$*))
+
+check-placed-faults: check-placed-fault $(addprefix check-placed-fault-,$(PLACED_FAULTS))

@@ -1,0 +1,66 @@
+source flow/common.tcl
+source flow/floorplan_budget.tcl
+set start [clock seconds]
+
+read_libraries ss_100C_1v60
+read_db $flow_dir/pdn.odb
+read_constraints func ss_100C_1v60
+check_constraints
+
+source flow/layer_rc.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+restrict_cells
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# global placement
+# Timing-driven, without the router's congestion model: with the layer adjustments of
+# routing it inflates cells around the macros and packs the channels.
+set step [clock seconds]
+global_placement -timing_driven -density $place_density -skip_io
+stage_time "global placement" $step
+
+# pass-through stages
+# Each stage's flops are moved in bit order to their edge of the upper pocket, at the
+# height of their own pins and two to a row. Detailed placement legalizes them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {stage prefix} {u_pt_stage0 pt_in u_pt_stage1 pt_out} {
+    set moved 0
+    foreach cell [all_registers -edge_triggered -cells] {
+        set name [get_full_name $cell]
+        if {![string match $stage/* $name]} {
+            continue
+        }
+        if {![regexp {\[(\d+)\][^\[]*$} $name -> bit]} {
+            error "$name carries no bit index"
+        }
+        set pin [lindex [[$block findBTerm "$prefix\[$bit\]"] getBPins] 0]
+        set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+        set inst [sta::sta_to_db_inst $cell]
+        set width [[$inst getMaster] getWidth]
+        set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+        set x [expr {$prefix eq "pt_in" ? [$core xMin] + ($bit % 2) * $width : [$core xMax] - ($bit % 2 + 1) * $width}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "gpl: $moved flops of $stage moved to the $prefix edge"
+}
+
+# ports and ties
+set step [clock seconds]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# buffer_ports leaves out inputs under case analysis; the test controls switch in shift mode.
+foreach name {test_mode scan_en} {
+    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] -buffer_name ${name}_input
+}
+repair_tie_fanout -separation 5 $tie_master/LO
+repair_tie_fanout -separation 5 $tie_master/HI
+detailed_placement
+check_placement -verbose
+stage_time "ports and ties" $step
+
+write_db $flow_dir/gplaced.odb
+stage_time "global placement stage" $start
