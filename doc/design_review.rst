@@ -7,6 +7,9 @@ work began, by reading only. Each finding is a concrete case worked through
 the plan, and the plan, now the Roslyn-EQ Specification, was changed as the
 table states. Rows R1 to R8 and L1 to L4 come from that review, and rows S1
 to S3 from a second reading of the plan, also without running anything.
+Rows F1 to F5 come from a reading of the revised floorplan (the edge ring)
+against the kit's macro abstracts, after the routed runs r10 to r16b had
+shown that the first floorplan could not close.
 
 Covering runs are the testbench runs (workload, backpressure, offsets,
 codes, tap_cut, no_taps, ties, range, reset_core, reset_ant, axi and
@@ -165,4 +168,57 @@ built yet is named as such.
      - A new-taps bit per user, set by a complete message and cleared by a
        new header or an exchange. Regions are exchanged only where it is set.
      - tap_cut (slot 2)
-
+   * - F1
+     - The banks' port 0 controls (``clk0``, ``csb0``, ``web0`` and
+       ``addr0[2:8]``) are met3 pins on the left edge in R0, 40 to 185 um
+       up. West corner banks in R0 and MX would put them on the core edge,
+       reachable only through the pin margin.
+     - blocks a target
+     - North-west bank in MY and south-west bank in R180, so the controls
+       face the first gap.
+     - ``make check-placed`` (orientation by ring role, no port 0 pin on
+       the core edge), seen to reject the north-west bank in R0
+       (``check-placed-fault-port0``); runs r18 and r20 hold it. No
+       overflow lies at those pins in the global route of r18's global
+       placement.
+   * - F2
+     - The user-state memory has pins on all four edges. Flush with the
+       north edge in MX, 42 live inputs would sit on the core edge.
+     - blocks a target
+     - Memory 40 um below the north edge in MX, read port toward the core,
+       its write registers in the channel above it.
+     - ``make check-placed`` (memory 40 um down, rows in the channel),
+       seen to fail on a raised memory and on a channel without rows. The
+       read-capture path and the congestion of the north gaps are read in
+       runs r18 and r20; the channel holds 572 um2 of cells after repair in
+       r18, so global placement does not put the write registers there.
+   * - F3
+     - With every gap soft-blocked, the south row's 600 um of gaps would
+       not be placeable and the true starting utilization would be 50.8%.
+     - causes rework
+     - Utilization counted over the placeable core; only the 40 um pin
+       channels are blocked, and the south row leaves one open 560 um
+       opening.
+     - ``make check-placed`` and ``make check-regions``: 44.9% of the
+       placeable core at the floorplan, die 4.76 mm2 (run r18)
+   * - F4
+     - 42 of the 88 tie pins of the banks' unused port 1 face the core
+       edge, and blocked gaps keep tie cells out.
+     - causes rework
+     - Tie nets routed in a pin margin of 15 um from tie cells in the
+       nearest rows.
+     - ``make check-placed`` (every port 1 input on a tie net), seen to
+       fail on an open ``csb1``. Routing, LVS and DRC of the ring are not
+       run yet.
+   * - F5
+     - Met4 is vertical, so the west-to-east bus cannot use it. 136 bits on
+       met3 plus the north-west slice's nets use 63% of the upper pocket's
+       met3 tracks.
+     - causes rework
+     - Bus on met3, pins spread over 185 um at twice the met3 pitch in the
+       upper pockets.
+     - ``make check-placed`` (pins at one height, stages in the upper
+       pockets) and ``make check-pt-bus`` in CI. The global route of r18's
+       global placement leaves 7 and 4 tracks of overflow in the west and
+       east upper pockets; after repair and the tree, 205 and 9,595 (the
+       east pocket holds the CG solver's edge)

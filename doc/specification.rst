@@ -1040,7 +1040,7 @@ because the banks are flush with the edges. The core width is the north
 row, three banks, the memory and three gaps. The height then follows from
 the area, and the die adds the pin margin.
 
-.. list-table:: Outline, run e2
+.. list-table:: Outline, run r18
    :header-rows: 1
    :widths: 44 56
 
@@ -1257,32 +1257,9 @@ one of the table in Floorplan.
        sequencer, 134% of what the centre holds at 55%, so the lane array
        spills into the horizontal channels
 
-The routed block does not use this outline. At 45% and at 40% of the free
-core the global router demanded about 90% of the met1 to met4 tracks, and
-the overflow covered every region that holds cells (runs r07 and r08). The
-flow therefore sets the outline for 25% of the free core and spreads the
-cells to a bin density of 30%, which departs from the 45% starting
-utilisation of the requirements until the design comes near its budget.
-
-.. list-table:: Routing outline, run r09
-   :header-rows: 1
-   :widths: 40 60
-
-   * - item
-     - size
-   * - core
-     - 3,056.7 x 2,037.3 um (aspect 1.50)
-   * - die
-     - 3,076.9 x 2,059.0 um
-   * - standard cells at the floorplan
-     - 914,442 um2 after scan replacement, 25.0% of the 3,653,398 um2 free
-       core
-   * - vertical channels
-     - 483.9 um
-   * - lower and upper horizontal channels
-     - 315.5 um and 432.5 um
-   * - centre beside the user-state memory
-     - 1,691,446 um2 free, so its units fill 68% of what it holds at 55%
+The outline that the flow uses follows from these cells at 45% of the
+placeable core (see Outline). A bank grid on a 25% outline was routed in
+runs r09 to r16b and did not close.
 
 Cycle budget
 ------------
@@ -1566,9 +1543,9 @@ setup after routing.
 Synthesis maps with a delay target of 7.5 ns, 60% of the period, because the
 mapper's delay model has no wires and reads about 1.5 ns fast on a lane. This
 is a margin of 40% and breaks the 10% limit. With a target of 11.25 ns the
-placed design missed by 2.3 ns (run r05), so the target stays until the
-sequencer's order selection, the CG's dot-product tail and the divider are
-pipelined further. Placement repairs setup to zero slack with the uncertainty
+placed design missed by 2.3 ns (run r05) and by 4.33 ns on the edge ring
+(run r19), so the target stays until the sequencer's order selection, the
+CG's dot-product tail and the divider are pipelined further. Placement repairs setup to zero slack with the uncertainty
 (0.375 ns) and the 5% derates of the constraints in place, which are then the
 margin left for the clock tree and routing. The clock tree stage repairs
 setup with a margin of 0.25 ns (2% of the period) by sizing, pin swaps and

@@ -45,11 +45,11 @@ set pass_pitch 1.36
 set pass_stage_reach 700.0
 
 # global placement density
-# The placeable core starts at 45%. Taps, repair buffers and the clock tree add 7 to 16
-# points before routing; the bins are held to 55%, so that the logic stays together
-# (short wires) while the densest units, the lane array and the CG solver, are not packed
-# beyond what met1 to met4 can route.
-set place_density 0.65
+# The placeable core starts at 45%, and repair adds about a quarter to the cell area. At
+# a bin density of 0.65 the placer packed the centre, which then reached 75% after repair,
+# and the clock tree stage's legalisation of its buffers there tore setup paths apart
+# (run r18). At 0.55 the pockets and the south opening take more of the logic.
+set place_density 0.55
 
 # region budgets, against which the region check judges the placed design
 # centre: the region between the north and south rows and the west and east banks,

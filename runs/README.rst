@@ -230,6 +230,50 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r11_to_r16.rst
+   * - r17
+     - 8a9b56b, eea6a37 with bin density 0.55
+     - placement, stopped in timing repair
+     - not reached
+     - not reached
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - r17_to_r20_edge_ring.rst
+   * - r18
+     - 8a9b56b, eea6a37 (edge ring, bin density 0.65)
+     - global route
+     - -4.70 (placed), -12.49 (tree), -30.81 (global route)
+     - -219 (placed), -4,568 (global route)
+     - not timed alone
+     - 210,393 tracks
+     - not routed
+     - not counted
+     - 1.21 after repair
+     - r17_to_r20_edge_ring.rst
+   * - r19
+     - 8a9b56b, eea6a37 with synthesis at 90% of the period
+     - placement
+     - -4.33
+     - -848
+     - not timed
+     - not routed
+     - not routed
+     - 107,017 synthesised
+     - not counted
+     - r17_to_r20_edge_ring.rst
+   * - r20
+     - 8a9b56b, flow of the commit that records it (bin density 0.55)
+     - global route
+     - -2.99 (placed), -2.58 (tree), -3.06 (global route)
+     - -746 (placed), -587 (tree), -1,536 (global route)
+     - not timed alone
+     - 62,375 tracks
+     - not routed
+     - not counted
+     - 1.22 after repair
+     - r17_to_r20_edge_ring.rst
 
 RTL freeze
 ==========

@@ -7,104 +7,91 @@ every user's weights with a conjugate-gradient solver, filters and despreads
 each user's DPCCH and up to four E-DPDCH codes, and subtracts each user's
 rebuilt signal from a 4,096-chip buffer in order of power. The block,
 `roslyn_eq`, is built for sky130hd at 80 MHz with nine SRAM macros: eight
-chip-buffer banks in a ring and the user-state memory at its centre.
+chip-buffer banks flush with the core edge and the user-state memory below
+the north edge.
 
-![routed layout](runs/r10_routed.png)
+![placed layout](runs/r20_placed.png)
 
-Routed layout of run r10 (macros grey, lanes red, lane array orange, CG solver
-purple, correlation dark blue, sequencer light blue, despreader green, chip
-buffer yellow, pass-through stages black at the west and east edges).
+Placed layout of run r20 on the edge-ring floorplan (macros grey, lanes red,
+lane array orange, CG solver purple, correlation dark blue, sequencer light
+blue, despreader green, chip buffer yellow, pass-through stages black at the
+west and east edges).
 
 ## Targets and results
 
-The block is routed and streamed to GDS, and it is not signed off. The
-latest route is run r16b: the RTL of commit 8a9b56b with the flow of the
-commit that records it. The last sign-off run to end, DRC and LVS
-included, is r10b, on run r10's database (commit a2bd037, with the stream
-fixed in commit 602bbfb). `runs/signoff.csv` holds r10b's figures. Each
-figure names the run that made it. The function figures come from CI runs,
-named by commit. The RTL was frozen at commit 87bbbe9. One change since
-then, to the carry-save registers (commit 8a9b56b), has its reason in the
-runs table. Every check that fails in sign-off stands in `signoff/pending`
-with its figure.
+The block is not signed off. The floorplan is now the edge ring of the
+specification (commit eea6a37): every bank flush with the core edge, the
+outline derived from 45% of the placeable core. Runs r18 and r20 on it reach
+global routing, which still overflows, and no detailed route has run on it.
+Run r20 is the RTL of commit 8a9b56b with the flow of the commit that
+records it. Figures of routing, DRC, LVS and sign-off come from runs r10,
+r10b and r16b on the former bank grid, which no longer exists in the flow,
+and are marked so. Each figure names its run. The RTL was frozen at commit
+87bbbe9; one change since then (commit 8a9b56b) has its reason in the runs
+table. Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | CI, 05d40d1; sign-off, r10 |
-| slot of three users, six lanes | at most 46,000 cycles | 45,614 | workload run, CI, 05d40d1 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI, 05d40d1 |
-| coverage | 90% of lines and branches | passes in sign-off | CI, 05d40d1; sign-off, r10 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, a2bd037 |
-| scan chains | 16, shift through every chain | 16 chains, 17,171 flops, shift passes (`make scan-sim`) | CI, a2bd037 |
-| standard cells | about 40,000 placed | 107,246 synthesised, 128,612 routed (fill, decap and taps aside) | r10 |
-| starting utilisation | 45% | 25% of the free core, because routing failed at 45% and 40% (runs r07, r08) | r09, r10 |
-| outline aspect | about 1.5 | 1.50 (core 3,056.7 x 2,037.3 um) | r09, r10 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.86 ns, TNS -25.19 ns | r09 |
-| core_clk after the clock tree | met | WNS -1.13 ns, TNS -70.3 ns, hold met at each corner alone | r10 |
-| clock arrival spread (`make check-clock`) | within the setup uncertainty | core_clk 355 ps, every group and branch within its limit | r10 |
-| stage margins (`make check-margins`) | at most 10% of the period; no endpoint that met it after the tree fails after routing | synthesis 40%, placement 0, clock tree 2%; 817 endpoints lost after routing | r10 |
-| layer RC (`make fit-rc`) | every layer within 5% of OpenRCX, 500 worst paths within 5% | with the fitted values the flow now uses, every layer is within 5%, and 40 of 500 paths are off by more than 5% (worst 11%) | r10 |
-| global routing | no overflow before detailed routing | 5,569 tracks of overflow, mostly over bank 3 and the user-state memory, where no layer has capacity left (r10: 2,337) | r16b |
-| detailed routing | clean | 10,093 violations after eight rounds (r10: 5,379) | r16b |
-| antennas | none | 1,343 nets break a rule; repair on the global routes did not end in 65 minutes (r13) | sign-off, r16b |
-| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes; 255 of 52,425 points rest on 20,000 random cycles | `--only rtl`, r16 stitched netlist |
-| utilisation by region (`make check-regions`) | centre at most 55% | centre 41.3%; core 36.4% against its 35% limit, channels up to 38% against 30% | r09 (placement) |
-| pass-through bus (`make check-pt-bus`) | same latency on all bits, at most 3 cycles | 2 registers on all 136 bits, 3 cycles | r09 (placement) |
-| bank read path (half cycle, derated SRAM) | met | +2.06 ns, an estimate on the typical-only SRAM view | r04, 87bbbe9 |
-| pin edges, macro orientation, scan flops, layers | as planned | held by `make check-placed` | CI, a2bd037 |
-| constraints before routing | sign-off's early checks | placement, sdc, constrained, exceptions pass | `signoff run --early`, CI, a2bd037 |
-| full sign-off, both modes (`signoff run`) | SIGNOFF PASS | not signed off; pass: lock, design, size, bench, coverage, mutants, gatesim, equiv, placement, macros, grid, power, IR drop, corners, parasitics, sdc, constrained, exceptions; fail: slack, electrical, clocks, antenna, routing, lvs, rtl, and structure and crossings until they were listed; the DRC deck did not finish in the run and was stopped | sign-off, r10 |
-| setup and hold, ss 1.60 V 100 C, extracted | met | setup -2.37 ns (1,459 endpoints); hold -0.16 ns in func, -2.63 ns in shift | sign-off, r10 |
-| static IR drop | 3% per rail | passes, an estimate since the SRAM power is the 5 mW per macro of the specification | sign-off, r10 |
-| hand-off views (`make views`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written, Liberty and SPEF for three corners, one session a corner | r10 |
-| clock-domain crossings, port structure | every crossing and constant port listed | fail in the full run; pass with the entries added after it (`--only crossings`, `--only structure`) | sign-off, r10 |
+| bench runs against the model | all pass | 12 of 12 pass | CI, eea6a37 |
+| steady-state slot of three users, six lanes | at most 46,000 cycles | 45,904 (the first slot after reset: 45,614) | workload run, CI, eea6a37 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI, eea6a37 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | CI, eea6a37 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, eea6a37 |
+| scan chains | 16, shift through every chain | 16 chains, 17,171 flops, shift passes (`make scan-sim`) | CI, eea6a37 (global placement) |
+| standard cells | about 40,000 placed | 106,832 synthesised, 913,343 um2 after scan replacement | r18, r20 |
+| starting utilization | 45% of the placeable core | 44.9% | r18, r20 |
+| die area | at most 4,900,000 um2 | 4,759,221 um2 (2,679.50 x 1,776.16 um) | r18, r20 |
+| die aspect | 1.4 to 1.6 | 1.509 | r18, r20 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -2.99 ns, TNS -746 ns, worst into the lanes' operand registers | r20 |
+| core_clk after the clock tree | met | WNS -2.58 ns, TNS -587 ns | r20 |
+| global routing | no overflow before detailed routing | 62,375 tracks, 73% of the met1 to met4 tracks used | r20 |
+| utilization by region (`make check-regions`) | every region at most 65% after repair | centre 65.7%, pockets 55 to 58%, south opening 47% | r20 |
+| floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pins, layers, scan | passes; each item seen to fail on a faulty database | CI, eea6a37; r20 |
+| constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, eea6a37 |
+| stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
+| detailed routing | clean | not run on the ring; 10,093 violations on the former grid | r16b |
+| antennas | none | not run on the ring; 1,343 nets on the former grid | sign-off, r16b |
+| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes; 255 of 52,425 points rest on 20,000 random cycles | `--only rtl`, r16 |
+| setup and hold, extracted | met | not run on the ring; setup -2.37 ns, hold -2.63 ns in shift on the former grid | sign-off, r10 |
+| DRC, LVS | clean | not run on the ring; 12 of 15 rule groups and wires over the SRAMs on the former grid | sign-off, r10b |
+| static IR drop | 3% per rail | not run on the ring; passed on the former grid as an estimate | sign-off, r10 |
+| full sign-off, both modes | SIGNOFF PASS | not signed off | sign-off, r10b |
 
 ## Open items
 
-- Size: the design synthesises to 107,246 cells against about 40,000. The lane
-  count cannot close the gap (a lane is 4% of the total); the CG solver, the
-  lane array's windows and selects, the despreader and the correlation unit are
-  over their budgets. At the specified 45% starting utilisation global routing
-  demanded 90% of the met1 to met4 tracks (run r08), so the flow places on a
-  25% outline, which departs from the specification. Reducing the design is an
-  architecture change and needs its own review.
-- Routing: 5,569 tracks of global overflow and 10,093 detailed routing
-  violations remain (run r16b). Every overflowing edge over bank 3 and the
-  user-state memory has no capacity on any layer. The cause is placement:
-  40 lane nets cross bank 3, because the lanes lie on both sides of it, and
-  80 nets cross the memory, among them its write data (runs/r11_to_r16.rst).
-  These routes are the wires that LVS finds over the SRAMs' inner metal.
-  Turning the memory to R0, aligning the macro edges to the routing grid,
-  and 40 rip-up rounds were tried; none removed the overflow (runs r12, r15,
-  r13).
-- Antennas (1,343 nets, r16b) are not repaired. On the global routes the
-  repair's incremental route did not end in 65 minutes (r13).
-- ECO (`make eco`, a trial outside the chain): on r16b it repaired setup
-  from -3.60 to -3.02 ns (TNS -1,659 to -821 ns) and hold to +0.02 ns, and
-  cut slew misses from 2,883 to 1,219. Every incremental detailed route
-  then stopped with DRT-1231, a pin without an access point, on four tries
-  in a row, and the fifth was stopped at the end of the session. No ECO
-  database exists.
-- DRC and LVS: figures of r10b, the last sign-off run that ended. The deck
-  finds 12 of 15 rule groups broken, most at the router's shorts. LVS finds
-  wires over the SRAMs and 136 shorts.
-- Timing: the flow now estimates wires with the fitted layer values, so
-  placement sees the delay that used to appear only after routing. Setup is
-  -4.31 ns at global route (r16b), worst into the lanes' operand registers
-  from the chip buffer.
-- Stage margins: synthesis maps with a 7.5 ns target, a 40% margin against the
-  10% allowed; a 90% target missed placed timing by 2.3 ns (run r05).
-- The clock tree stage leaves hold into axi_clk out of its repair, because a
-  session with both corners gives axi_clk the other corner's latency (run
-  r10). Each corner alone met it there, and sign-off times it.
-- Utilisation by region: repair and tap cells put the placed core 1.4 points
-  over its limit and the channels up to 8 points over the placer's density.
-- CI took 33 minutes on commit a2bd037 with two detailed routing runs beside
-  it, against an aim of 20 (22 minutes on 295fdaf alone).
-- The SRAM macros have typical-corner timing only; the flow scales them to the
-  slow and fast corners by the kit's standard-cell delay ratios (1.709 and
-  0.654) on top of the 10% that sign-off asks for, so every figure that rests
-  on them is an estimate.
+- Global routing on the edge ring overflows by 62,375 tracks (run r20),
+  from 5,569 on the former grid (r16b). The overflow is now in the logic:
+  the correlation unit and the sequencer beside the west bank, the middle of
+  the lane array, and the CG solver's band under the north row. About a third
+  of it lies over macros, where the router goes when the logic is full. Two
+  attempts at 45% have run (r18 at a bin density of 0.65, r20 at 0.55); the
+  third, which must cut the wiring of those units, has not.
+- Size: the design is 106,832 cells against about 40,000 planned, and repair
+  adds 2.5 m of wire to the 7.4 m of the global placement. At 45% the routed
+  layers are 73% used after the clock tree.
+- Timing: placed WNS -2.99 ns (r20) against the 0.6 ns the plan allows, in
+  the lanes' operand select; at global route -3.06 ns in the CG unit's x
+  vector. The specification's remedy is a register stage at the read mux
+  merge point, an RTL change after the freeze that has not been made.
+- Stage margins: synthesis maps at 60% of the period. At 90% the CG unit's
+  tail, the sequencer's skipped count and the divider miss by up to 4.33 ns
+  (run r19); they need pipelining first.
+- Global placement on the ring ends with a divergence (GPL-0324) and
+  reverts to a snapshot at 18% overflow, at any density tried; the cause is
+  not found.
+- Hold: the tree stage repairs hold in a two-corner session, whose axi_clk
+  latency artefact shows hold misses of -2.7 ns on scan inputs in the
+  register file that each corner alone does not have. The SRAM Liberty is
+  read once, so the fast corner sees typical SRAM data with the slow derate.
+- Electrical repair after routing, antenna repair, the ECO stage, DRC, LVS,
+  IR drop, views and the correlation records (`fit-rc`, `check-margins` on a
+  routed run) wait for a route of the ring.
+- CI took 19 minutes on commit eea6a37 (global placement only), with two
+  placement runs beside it.
+- The SRAM macros have typical-corner timing only; the flow scales them to
+  the slow and fast corners by the kit's standard-cell delay ratios (1.709
+  and 0.654) on top of the 10% that sign-off asks for, so every figure that
+  rests on them is an estimate.
 
 ## Use
 
@@ -114,9 +101,9 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement and scan stitching with its checks, `signoff run --early`, and the four-state and scan shift simulations |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through global placement in `build/ci` with scan stitching and its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
-| `make place` | synthesis, scan replacement, floorplan, grid and placement under `build/flow` |
+| `make gpl`, `make place` | synthesis, scan replacement, floorplan, grid and global placement, then repair, under `build/flow` |
 | `make stitch`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains, clock tree, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
 | `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
