@@ -86,7 +86,7 @@ Pass-through bus
 
 The decoder's 136-bit soft-bit bus enters on the west edge (``pt_in``) and
 leaves on the east edge (``pt_out``) at the same height, in the block's upper
-horizontal channel. Inside, it passes through two register stages on
+pockets between the corner banks and the west and east banks. Inside, it passes through two register stages on
 ``core_clk`` and nothing else. With the chip's own registers before and after
 the block the latency is three cycles from launch to capture, the same for
 every bit. The chip's paths to ``pt_in`` and from ``pt_out`` have 6.5 ns each.
@@ -97,9 +97,9 @@ through a core reset. CTRL.pt_enable gates the stages' clock and must stay 1
 for the bus to pass.
 
 The pins are on met3, two tracks (1.36 um) apart in bit order, centred in the
-upper channel. In run r01 bit i of ``pt_in`` and of ``pt_out`` is at
-y = 1,084.94 + 1.36 i um from the lower die edge, so bit 0 is at 1,084.94 um
-and bit 135 at 1,268.54 um. The heights move with the outline until the block
+upper pockets. In runs r18 and r20 bit i of ``pt_in`` and of ``pt_out`` is at
+y = 1,127.78 + 1.36 i um from the lower die edge, so bit 0 is at 1,127.78 um
+and bit 135 at 1,311.38 um. The heights move with the outline until the block
 is routed.
 
 Scan
@@ -148,13 +148,15 @@ Boundary
      - pins
    * - north, met2
      - antenna port (``ant_clk``, ``ant_valid``, ``ant_sos``, ``ant_data``)
-       at the mouth of the west vertical channel, tap link (``tap_valid``,
-       ``tap_first``, ``tap_data``, ``tap_ready``) at the mouth of the east
-       one
+       from x = 703.11 to 734.39 um, over the gap between banks 0 and 1, and
+       tap link (``tap_valid``, ``tap_first``, ``tap_data``, ``tap_ready``)
+       from x = 1,945.11 to 1,976.39 um, over the gap between the user-state
+       memory and bank 2, each 0.92 um apart
    * - south, met2
      - soft symbols, ``core_clk``, both resets, ``test_mode``, ``scan_en``,
-       ``scan_in`` and ``scan_out`` at the mouth of the west vertical
-       channel, AXI4-Lite and ``axi_phase`` at the mouth of the east one
+       ``scan_in`` and ``scan_out`` from x = 1,529.27 to 1,593.67 um, and
+       AXI4-Lite and ``axi_phase`` from x = 1,791.93 to 1,889.45 um, both in
+       the opening of the south row, 0.92 um apart
    * - west, met3
      - ``pt_in``
    * - east, met3
@@ -163,8 +165,8 @@ Boundary
 The ports are specified for a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF
 load. The outside delays of the Roslyn-EQ Interface are the
 chip's budget for each path, and they count from the mean clock arrival at the
-block's port registers. The block's outline is a rectangle about 1.5 times
-wider than tall, 2,640.9 um by 1,768.0 um in run r01. It follows the
-synthesised cell area, so it changes until the block is routed.
+block's port registers. The block's outline is 2,679.50 um by 1,776.16 um
+(aspect 1.51) in runs r18 and r20. It follows the synthesised cell area, so
+it changes until the block is routed.
 
 .. pending: final outline and the abstract views (LEF, Liberty), from the routed block
