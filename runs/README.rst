@@ -240,7 +240,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - not counted
-     - r17_to_r20_edge_ring.rst
+     - r17_to_r21_edge_ring.rst
    * - r18
      - 8a9b56b, eea6a37 (edge ring, bin density 0.65)
      - global route
@@ -251,7 +251,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - 1.21 after repair
-     - r17_to_r20_edge_ring.rst
+     - r17_to_r21_edge_ring.rst
    * - r19
      - 8a9b56b, eea6a37 with synthesis at 90% of the period
      - placement
@@ -262,9 +262,9 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - 107,017 synthesised
      - not counted
-     - r17_to_r20_edge_ring.rst
+     - r17_to_r21_edge_ring.rst
    * - r20
-     - 8a9b56b, flow of the commit that records it (bin density 0.55)
+     - 8a9b56b, 6d4e116 (bin density 0.55)
      - global route
      - -2.99 (placed), -2.58 (tree), -3.06 (global route)
      - -746 (placed), -587 (tree), -1,536 (global route)
@@ -273,7 +273,18 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - 1.22 after repair
-     - r17_to_r20_edge_ring.rst
+     - r17_to_r21_edge_ring.rst
+   * - r21
+     - 8a9b56b, 10bf9ae (global placement on 256 by 256 bins)
+     - global route
+     - -1.45 (placed), -3.54 (tree), -4.54 (global route)
+     - -98 (placed), -248 (tree), -904 (global route)
+     - not timed alone
+     - 49,724 tracks
+     - not routed
+     - not counted
+     - 1.21 after repair
+     - r17_to_r21_edge_ring.rst
 
 RTL freeze
 ==========

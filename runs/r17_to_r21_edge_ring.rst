@@ -1,5 +1,5 @@
 =====================================
-Runs r17 to r20: edge-ring floorplan
+Runs r17 to r21: edge-ring floorplan
 =====================================
 
 The bank grid of runs r10 to r16b overflowed over the user-state memory and
@@ -148,8 +148,51 @@ macros, whose met1 to met4 are blocked. Repair adds 2.5 m of wire to the
 7.4 m of the global placement, and the tree and hold buffers 0.8 m more.
 Per layer, met1 is used to 82% and met4 to 48%.
 
-Two attempts at 45% have been made (r18 and r20). The third must cut the
-wiring of the units that the map names: the correlation unit and the
-sequencer on the west side, the lane array's window and select logic, and
-the CG solver's band. It has not been made. Detailed routing has not run
-on the ring.
+Run r21: a coarser bin grid for global placement
+================================================
+
+The divergence of every global placement on the ring had one cause: the
+placer chose 512 by 512 bins of 5.2 by 3.4 um, about two cells a bin. In
+scratch runs on r20's grid database, removing the pin density adjustment
+still diverged, while 256 by 256 bins of 10.3 by 6.8 um converged::
+
+    [INFO GPL-1001] Global placement finished at iteration 441
+
+at 10% overflow and 3.92 m of half-perimeter wire, against a revert at 19%
+and 4.09 m. Run r21 is r20 with that bin grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r20
+     - r21
+   * - placed WNS / TNS
+     - -2.99 / -746 ns
+     - -1.45 / -98 ns
+   * - centre after repair
+     - 65.7%
+     - 66.4%
+   * - after the clock tree
+     - -2.58 / -587 ns
+     - -3.54 / -248 ns
+   * - global route
+     - 62,375 tracks, 73.1% used
+     - 49,724 tracks, 71.9% used, 10.74 m of wire
+   * - WNS / TNS at global route
+     - -3.06 / -1,536 ns
+     - -4.54 / -904 ns
+
+Placed timing is the best on record (``r21_worst_paths.txt``), now led by
+the CG unit's main datapath (``i_b_re`` to ``m_keep_re``) and the divider.
+The tree stage's setup repair reached -1.91 ns, and its 2,817 hold buffers
+took it to -3.54 ns, so hold repair still costs setup in the centre. The
+overflow (``r21_congestion.png``) has the same places as in r20, the west
+side beside the west bank, the lane array's east side and the band under
+the north row, and the CG solver and the lane array lead the units.
+
+Three attempts at 45% have now run (r18, r20, r21) and global routing still
+overflows. None of them changed the wiring of the units that the map
+names: the CG solver, the lane array's window and select logic, the
+correlation unit and the sequencer. Detailed routing has not run on the
+ring.
