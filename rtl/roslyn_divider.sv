@@ -11,9 +11,8 @@ module roslyn_divider (
   output logic [9:0]  exponent
 );
 
-  // DIV of two positive values below 2^30: both are left aligned to 30 bits, then 11 quotient
-  // bits are developed two per cycle by restoring steps, the quotient
-  // is ready eight cycles after start
+  // both operands are left aligned to 30 bits, then the 11 quotient bits come two a
+  // cycle from one radix-4 digit; the quotient is ready eight cycles after start
   function automatic logic [4:0] bitlen(input logic [29:0] v);
     logic [4:0] n;
     n = 5'd0;
@@ -48,23 +47,47 @@ module roslyn_divider (
   assign num_aligned = num_in << (5'd30 - num_bits);
   assign den_aligned = den_in << (5'd30 - den_bits);
 
+  // 3d is formed before alignment, so its adder runs beside bitlen; 3 d' < 2^32
+  logic [31:0] triple_in;
+  logic [31:0] triple_aligned;
+
+  assign triple_in      = {2'b00, den_in} + {1'b0, den_in, 1'b0};
+  assign triple_aligned = triple_in << (5'd30 - den_bits);
+
   logic        busy;
   logic [2:0]  count;
   logic [30:0] remainder;
   logic [29:0] divisor;
-  logic [30:0] first_left;
-  logic [30:0] second_left;
-  logic        first_bit;
-  logic        second_bit;
-  logic [29:0] first_rem;
+  logic [31:0] divisor_triple;
+  logic [31:0] left;
+  logic [32:0] minus_one;
+  logic [32:0] minus_two;
+  logic [32:0] minus_three;
+  logic [1:0]  digit;
+  logic [30:0] next_remainder;
 
-  // the first step of a division compares without doubling, since n' < 2 d'
-  assign first_left  = (count == 3'd0) ? remainder : {remainder[29:0], 1'b0};
-  assign first_bit   = first_left >= {1'b0, divisor};
-  // after a step the remainder is below the divisor, so 30 bits hold it
-  assign first_rem   = 30'(first_bit ? first_left - {1'b0, divisor} : first_left);
-  assign second_left = {first_rem, 1'b0};
-  assign second_bit  = second_left >= {1'b0, divisor};
+  // The first step doubles once instead of twice, since n' < 2 d'. Bit 30 of the
+  // remainder is dropped on the later steps, as the two restoring steps did, which
+  // matters only for a zero divisor.
+  assign left = (count == 3'd0) ? {remainder, 1'b0} : {remainder[29:0], 2'b00};
+
+  // compare and subtract in parallel
+  assign minus_one   = {1'b0, left} - {3'b000, divisor};
+  assign minus_two   = {1'b0, left} - {2'b00, divisor, 1'b0};
+  assign minus_three = {1'b0, left} - {1'b0, divisor_triple};
+
+  // digit selection
+  assign digit[1] = !minus_two[32];
+  assign digit[0] = !minus_three[32] || (!minus_one[32] && minus_two[32]);
+
+  always_comb begin
+    case (digit)
+      2'd0:    next_remainder = left[30:0];
+      2'd1:    next_remainder = minus_one[30:0];
+      2'd2:    next_remainder = minus_two[30:0];
+      default: next_remainder = minus_three[30:0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,16 +113,17 @@ module roslyn_divider (
 
   always_ff @(posedge clk) begin
     if (loading) begin
-      remainder <= {1'b0, num_aligned};
-      divisor   <= den_aligned;
-      quotient  <= '0;
-      exponent  <= 10'(11'(num_bits) - 11'(den_bits) - 11'd10 + exp_in);
+      remainder      <= {1'b0, num_aligned};
+      divisor        <= den_aligned;
+      divisor_triple <= triple_aligned;
+      quotient       <= '0;
+      exponent       <= 10'(11'(num_bits) - 11'(den_bits) - 11'd10 + exp_in);
     end else if (busy) begin
-      remainder <= second_bit ? second_left - {1'b0, divisor} : second_left;
+      remainder <= next_remainder;
       if (count == 3'd5) begin
-        quotient <= {quotient[9:0], first_bit};
+        quotient <= {quotient[9:0], digit[1]};
       end else begin
-        quotient <= {quotient[8:0], first_bit, second_bit};
+        quotient <= {quotient[8:0], digit};
       end
     end
   end

@@ -354,10 +354,35 @@ module roslyn_lane_array #(
   end
 
   // issue counters
+  logic       step_up;
+  logic       step_wrap;
+  logic       round_up;
+  logic [3:0] step_plus;
+  logic [7:0] round_plus;
+  logic [3:0] diag_moved;
+
+  assign step_wrap  = (cur.mode == FILTER || cur.mode == RECON) && issue && issue_last;
+  assign step_up    = (cur.mode == FILTER || cur.mode == RECON || cur.mode == MATRIX) && issue && !step_wrap;
+  assign round_up   = shift_round || (cur.mode == MATRIX && issue && issue_last);
+  assign step_plus  = step + 4'd1;
+  assign round_plus = round + 8'd1;
+
+  // the diagonal (N r - t) mod 16 is a register, so that the element read in the correlation
+  // unit starts at a flop; the step's move is formed ahead of round_up, which arrives late
+  always_comb begin
+    diag_moved = matrix_diag;
+    if (step_wrap) begin
+      diag_moved = matrix_diag + step;
+    end else if (step_up) begin
+      diag_moved = matrix_diag - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round         <= '0;
       step          <= '0;
+      matrix_diag   <= '0;
       chip_n        <= '0;
       cpass         <= '0;
       fill          <= '0;
@@ -365,31 +390,28 @@ module roslyn_lane_array #(
     end else if (start) begin
       round         <= '0;
       step          <= '0;
+      matrix_diag   <= '0;
       chip_n        <= '0;
       cpass         <= '0;
       fill          <= (pend.mode == CORR) ? 4'd0 : 4'd8;
       hold_boundary <= 1'b0;
     end else begin
+      if (step_wrap) begin
+        step <= 4'd0;
+      end else if (step_up) begin
+        step <= step_plus;
+      end
+      if (round_up) begin
+        round <= round_plus;
+      end
+      matrix_diag <= round_up ? diag_moved + 4'(N_LANES) : diag_moved;
+
       case (cur.mode)
         FILTER, RECON: begin
-          if (issue) begin
-            step <= issue_last ? 4'd0 : step + 4'd1;
-          end
           if (issue && issue_last && !pass_end && !stage_ready) begin
             hold_boundary <= 1'b1;
           end else if (shift_round) begin
             hold_boundary <= 1'b0;
-          end
-          if (shift_round) begin
-            round <= round + 8'd1;
-          end
-        end
-        MATRIX: begin
-          if (issue) begin
-            step <= step + 4'd1;
-            if (issue_last) begin
-              round <= round + 8'd1;
-            end
           end
         end
         CORR: begin
@@ -414,9 +436,6 @@ module roslyn_lane_array #(
   assign vector_sel    = cur.vector;
   assign vector_rotate = issue && (cur.mode == FILTER || cur.mode == RECON || cur.mode == MATRIX);
   assign vector_ring8  = (cur.mode == FILTER || cur.mode == RECON);
-
-  // matrix diagonal of this cycle: (N r - t) mod 16 is the same for every lane
-  assign matrix_diag = 4'(N_LANES * int'(round)) - step;
 
   // lanes
   logic [N_LANES-1:0] lane_dump;
@@ -444,15 +463,40 @@ module roslyn_lane_array #(
     logic [23:0] b_value;
     logic        conj_a;
     logic        conj_b;
+    logic        in_range;
     logic        row_over;
     logic        row_half;
     logic        column_half;
 
     assign lane_ant    = 1'((m + int'(parity)) % 2);
     assign lane_offset = 4'((m + int'(parity)) / 2);
-    assign row_over    = (N_LANES * int'(round) + m) >= 16;
-    assign row_half    = 1'(((N_LANES * int'(round) + m) / 8) % 2);
-    assign column_half = 1'(((int'(step) + m) / 8) % 2);
+
+    // sum index N r + m and matrix column t + m of the lane, registered like the diagonal
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_range <= 1'b1;
+        row_over <= 1'b0;
+        row_half <= 1'b0;
+      end else if (start) begin
+        in_range <= 1'b1;
+        row_over <= 1'b0;
+        row_half <= 1'b0;
+      end else if (round_up) begin
+        in_range <= (N_LANES * int'(round_plus) + m) < 1024;
+        row_over <= (N_LANES * int'(round_plus) + m) >= 16;
+        row_half <= 1'(((N_LANES * int'(round_plus) + m) / 8) % 2);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_half <= 1'b0;
+      end else if (start || step_wrap) begin
+        column_half <= 1'b0;
+      end else if (step_up) begin
+        column_half <= 1'(((int'(step_plus) + m) / 8) % 2);
+      end
+    end
 
     always_comb begin
       case (cur.mode)
@@ -485,12 +529,12 @@ module roslyn_lane_array #(
         FILTER: begin
           b_value    = lane_ant ? vector_tap8 : vector_tap[0];
           conj_b     = 1'b1;
-          lane_issue = issue && (int'(round) * N_LANES + m < 1024);
+          lane_issue = issue && in_range;
         end
         RECON: begin
           a_value    = picked[23:0];
           b_value    = lane_ant ? vector_tap8 : vector_tap[0];
-          lane_issue = issue && (int'(round) * N_LANES + m < 1024);
+          lane_issue = issue && in_range;
         end
         MATRIX: begin
           a_value    = matrix_element[{row_half, column_half}];

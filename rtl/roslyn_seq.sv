@@ -177,10 +177,10 @@ module roslyn_seq #(
     end
   end
 
+  logic [2:0] candidates;
+
   always_comb begin
     candidate = slot_users & tap_valid;
-    enabled   = 3'(slot_users[0]) + 3'(slot_users[1]) + 3'(slot_users[2]) + 3'(slot_users[3]);
-    taken     = '0;
     for (int u = 0; u < 4; u++) begin
       rank[u] = '0;
       for (int v = 0; v < 4; v++) begin
@@ -188,11 +188,14 @@ module roslyn_seq #(
           rank[u] = rank[u] + 3'd1;
         end
       end
-      if (candidate[u] && rank[u] < 3'(CAPACITY)) begin
-        taken = taken + 3'd1;
-      end
     end
   end
+
+  // the candidates' ranks are 0 to n - 1, so the number taken is min(n, CAPACITY) and is
+  // counted without the keys, which keeps the key compares off the skipped and parts registers
+  assign enabled    = 3'(slot_users[0]) + 3'(slot_users[1]) + 3'(slot_users[2]) + 3'(slot_users[3]);
+  assign candidates = 3'(candidate[0]) + 3'(candidate[1]) + 3'(candidate[2]) + 3'(candidate[3]);
+  assign taken      = (candidates > 3'(CAPACITY)) ? 3'(CAPACITY) : candidates;
 
   // participants, strongest first
   logic [2:0]  parts;
