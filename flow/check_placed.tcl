@@ -251,8 +251,16 @@ if {$unplaced} {
     fault "$unplaced standard cells are not placed"
 }
 
-# pin channel blockages
-set gaps [ring_gaps $boxes $cx1 $cy1 [expr {$cx2 - $cx1}] [expr {$cy2 - $cy1}] $halo_x]
+# pin channel and pocket blockages
+set gaps [lmap gap [ring_gaps $boxes $cx1 $cy1 [expr {$cx2 - $cx1}] [expr {$cy2 - $cy1}] $halo_x] {
+    list "pin channel [lindex $gap 0]" [lindex $gap 1]
+}]
+if {$pocket_keepout} {
+    foreach pocket [ring_pockets $boxes $cx1 [expr {$cx2 - $cx1}] $halo_x $halo_y $pocket_edge_strip $pocket_slice_strip] {
+        lassign $pocket name box
+        lappend gaps [list "upper $name pocket" $box]
+    }
+}
 set blockages [$block getBlockages]
 set matched {}
 foreach gap $gaps {
@@ -267,12 +275,12 @@ foreach gap $gaps {
         }
     }
     if {!$found} {
-        fault [format "pin channel %s (%.2f %.2f %.2f %.2f um) has no soft placement blockage" $name {*}$box]
+        fault [format "%s (%.2f %.2f %.2f %.2f um) has no soft placement blockage" $name {*}$box]
     }
 }
 foreach blockage $blockages {
     if {$blockage ni $matched} {
-        fault [format "%s placement blockage at %.2f %.2f %.2f %.2f um lies over no pin channel" \
+        fault [format "%s placement blockage at %.2f %.2f %.2f %.2f um lies over no pin channel or pocket" \
             [expr {[$blockage isSoft] ? "soft" : "hard"}] {*}[lmap v [corners [$blockage getBBox]] {um $v}]]
     }
 }

@@ -62,6 +62,13 @@ foreach gap [ring_gaps $boxes [$core xMin] [$core yMin] [$core dx] [$core dy] $h
     lassign $gap name box
     dict set channels $name [lmap v $box {expr {round($v)}}]
 }
+if {$pocket_keepout} {
+    foreach pocket [ring_pockets $boxes [$core xMin] [$core dx] $halo_x $halo_y \
+            [expr {$pocket_edge_strip * $micron}] [expr {$pocket_slice_strip * $micron}]] {
+        lassign $pocket name box
+        dict set channels "$name pocket" [lmap v $box {expr {round($v)}}]
+    }
+}
 
 # regions
 set x1 [$core xMin]
@@ -151,7 +158,7 @@ set limit 0.65
 # report
 puts [format "netlist cells at the floorplan: %.1f%% of the placeable core (target %.0f%%)" \
     [expr {100 * [property cell_area] / $recorded}] [expr {100 * $target_utilization}]]
-puts [format "pin channels (soft-blocked, not placeable): %.0f um2 of cells" [um2 [dict get $cells channels]]]
+puts [format "pin channels and blocked pockets (soft-blocked, not placeable): %.0f um2 of cells" [um2 [dict get $cells channels]]]
 puts [format "%-18s %14s %12s %7s %7s  %s" region "placeable um2" "cells um2" util limit result]
 set over {}
 foreach name $names {

@@ -60,6 +60,18 @@ global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose \
     -allow_congestion -congestion_iterations $congestion_rounds
 stage_time "global route" $step
 
+# the floorplan placed the macro edges by the router's tiles, so they must be the same
+set planned [odb::dbDoubleProperty_find $block floorplan_tile]
+if {$planned eq "NULL"} {
+    error "the floorplan records no routing tile"
+}
+set columns [[$block getGCellGrid] getGridX]
+set used [expr {double([lindex $columns 1] - [lindex $columns 0]) / [$block getDbUnitsPerMicron]}]
+if {abs($used - [odb::dbDoubleProperty_getValue $planned]) > 1e-3} {
+    error "the global router's tiles are $used um, the floorplan's [odb::dbDoubleProperty_getValue $planned] um"
+}
+puts "grt: routing tiles of $used um, as the floorplan planned"
+
 # antennas
 # Repaired on the global routes with a 30% ratio margin, so that one pass serves, and only
 # when the route left no overflow: with overflow left, the incremental route of the nets

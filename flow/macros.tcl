@@ -27,7 +27,21 @@ set bank_w [expr {double([$bank_master getWidth]) / $micron}]
 set bank_h [expr {double([$bank_master getHeight]) / $micron}]
 set memory_w [expr {double([$memory_master getWidth]) / $micron}]
 set memory_h [expr {double([$memory_master getHeight]) / $micron}]
-set plan [ring_plan $x0 $y0 $W $H $bank_w $bank_h $memory_w $memory_h $gap $memory_drop $row_height]
+set tile [property tile]
+set plan [ring_plan $x0 $y0 $W $H $bank_w $bank_h $memory_w $memory_h $gap [property memory_drop] $row_height]
+
+# The west and east banks face the logic with both their bottom and top edges, and the
+# memory with both sides: each is moved, within one routing tile, to where the worse of
+# the two edges cuts its tile least. The memory keeps at least the budget's gap to the
+# banks beside it.
+foreach role {west east} {
+    lassign [dict get $plan $role] x y
+    dict set plan $role [list $x [tile_fit $y $bank_h $tile [expr {$y - $tile}] [expr {$y + $tile}] 0.01]]
+}
+lassign [dict get $plan memory] x y
+set lowest [expr {[lindex [dict get $plan north] 0] + $bank_w + $gap_width}]
+set highest [expr {[lindex [dict get $plan north-east] 0] - $gap_width - $memory_w}]
+dict set plan memory [list [tile_fit $x $memory_w $tile $lowest $highest 0.01] $y]
 
 # tracks of each routing layer: origin and step of the first pattern, in dbu
 proc track_pattern {layer} {
@@ -124,22 +138,33 @@ foreach inst [concat $banks [list $memory]] {role orient flush sx sy} $ring_role
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 tapcell -distance 14 -tapcell_master $tap_master
 
-# pin channels
+# pin channels and upper pockets
 # The gaps between adjacent macros carry the macros' side pins, the north pins and the
-# memory's write nets. Soft blockages keep global placement out of them, so that the
-# router does not overflow at their mouths; repair buffers may still go there.
+# memory's write nets. Each upper pocket opens to the centre through one mouth, which the
+# pass-through bus also crosses, so logic deep in a pocket sends its wires through that
+# mouth beside the bus. Soft blockages keep global placement out of the channels and of
+# the pockets' inner parts; repair buffers may still go there.
 set boxes {}
 foreach inst [concat $banks [list $memory]] {
     set box [$inst getBBox]
     dict set boxes [ring_role $inst] [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $micron}}]
 }
+set blocked {}
 foreach gap [ring_gaps $boxes $x0 $y0 $W $H $halo_x] {
-    lassign $gap name box
+    lappend blocked [list "pin channel [lindex $gap 0]" [lindex $gap 1]]
+}
+if {$pocket_keepout} {
+    foreach pocket [ring_pockets $boxes $x0 $W $halo_x $halo_y $pocket_edge_strip $pocket_slice_strip] {
+        lappend blocked [list "upper [lindex $pocket 0] pocket" [lindex $pocket 1]]
+    }
+}
+foreach area $blocked {
+    lassign $area name box
     lassign $box x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
         [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
     $blockage setSoft
-    set line [format "pin channel %-9s %.2f x %.2f um, soft placement blockage" $name [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set line [format "%-21s %.2f x %.2f um, soft placement blockage" $name [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
     puts $report $line
     puts "macros: $line"
 }

@@ -124,3 +124,52 @@ proc ring_find {block role} {
     }
     error "no macro holds the ring role $role"
 }
+
+# Depth (um) to which a macro edge at coordinate c reaches into the global router's tile
+# that it cuts. The macro lies beyond c on the side given (1 above or right of c, -1 below
+# or left of it). An edge on a tile boundary reaches 0 um in.
+proc tile_cut {c side tile} {
+    set offset [expr {$c - floor($c / $tile + 1e-9) * $tile}]
+    set depth [expr {$side > 0 ? $tile - $offset : $offset}]
+    return [expr {$depth >= $tile - 1e-6 ? 0.0 : $depth}]
+}
+
+# Position within one tile of a nominal one at which the worse of a macro's two edges
+# (at p and p + size, both facing the logic) cuts its tile least; lowest and highest bound it.
+proc tile_fit {nominal size tile lowest highest grid} {
+    set best $nominal
+    set best_cut [expr {max([tile_cut $nominal 1 $tile], [tile_cut [expr {$nominal + $size}] -1 $tile])}]
+    for {set p [expr {$nominal - $tile / 2}]} {$p <= $nominal + $tile / 2} {set p [expr {$p + $grid}]} {
+        set p [expr {round($p / $grid) * $grid}]
+        if {$p < $lowest || $p > $highest} {
+            continue
+        }
+        set cut [expr {max([tile_cut $p 1 $tile], [tile_cut [expr {$p + $size}] -1 $tile])}]
+        if {$cut < $best_cut - 1e-6} {
+            set best $p
+            set best_cut $cut
+        }
+    }
+    return $best
+}
+
+# Inner parts of the upper pockets beside the west and east banks, which the floorplan keeps
+# free of global placement: from a strip at the core edge to the bank's keep-out, between
+# the west or east bank's keep-out and a strip below the corner bank's keep-out. Each: name
+# and box in um.
+proc ring_pockets {boxes x0 W halo_x halo_y edge_strip slice_strip} {
+    set pockets {}
+    foreach {name side corner} {west west north-west east east north-east} {
+        lassign [dict get $boxes $side] sx1 sy1 sx2 sy2
+        lassign [dict get $boxes $corner] cx1 cy1 cx2 cy2
+        set y1 [expr {$sy2 + $halo_y}]
+        set y2 [expr {$cy1 - $halo_y - $slice_strip}]
+        if {$name eq "west"} {
+            set box [list [expr {$x0 + $edge_strip}] $y1 [expr {$sx2 + $halo_x}] $y2]
+        } else {
+            set box [list [expr {$sx1 - $halo_x}] $y1 [expr {$x0 + $W - $edge_strip}] $y2]
+        }
+        lappend pockets [list $name $box]
+    }
+    return $pockets
+}

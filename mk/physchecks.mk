@@ -5,7 +5,7 @@ PHYSCHECKS ?= build/physchecks
 
 # Fault runs of the floorplan check outside CI, one faulty database each; check-placed-faults
 # runs them all, with the turned bank of CI.
-PLACED_FAULTS := flush port0 memory rows tie pin channel keepout overlap outside utilization outline layers scan pass
+PLACED_FAULTS := flush port0 memory rows tie pin channel pocket keepout overlap outside utilization outline layers scan pass
 .PHONY: check-placed-faults $(addprefix check-placed-fault-,$(PLACED_FAULTS))
 
 check-regions check-regions-fault: DB ?= $(FLOW)/$(PLACED_STAGE).odb
@@ -187,6 +187,21 @@ foreach blockage [$$block getBlockages] {
 write_db $$::env(FAULT_DB)
 endef
 
+# pocket: the soft blockage over the west upper pocket removed
+define physchecks_placed_pocket
+read_db $$::env(SOURCE_DB)
+source flow/ring.tcl
+set block [ord::get_db_block]
+set west [[ring_find $$block west] getBBox]
+foreach blockage [$$block getBlockages] {
+    set box [$$blockage getBBox]
+    if {[$$box yMin] > [$$west yMax] && [$$box xMin] < [$$west xMax] && [$$box xMax] > [$$west xMax]} {
+        odb::dbBlockage_destroy $$blockage
+    }
+}
+write_db $$::env(FAULT_DB)
+endef
+
 # keepout: one lane cell moved 2 um east of the west bank, inside its keep-out
 define physchecks_placed_keepout
 read_db $$::env(SOURCE_DB)
@@ -313,6 +328,7 @@ placed_fault_line_rows := ^FAIL the channel above the memory holds 0 rows across
 placed_fault_line_tie := ^FAIL bank .* port 1 input csb1 is open
 placed_fault_line_pin := ^FAIL pin ant_clk is on the south side, not north
 placed_fault_line_channel := ^FAIL pin channel sw-s .* has no soft placement blockage
+placed_fault_line_pocket := ^FAIL upper west pocket .* has no soft placement blockage
 placed_fault_line_keepout := ^FAIL cell .* lies in a macro keep-out
 placed_fault_line_overlap := ^FAIL macro .* overlaps
 placed_fault_line_outside := ^FAIL macro .* \(south-west\) leaves the core
