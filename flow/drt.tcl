@@ -8,10 +8,11 @@ read_db $flow_dir/grt.odb
 # detailed routing
 set_routing_layers -signal met1-met4 -clock met3-met4
 # The search-and-repair rounds are capped, so that a route which stops converging ends
-# with its violations reported rather than running for hours.
+# with its violations reported rather than running for hours. The violations are also
+# written after every round, so that a stopped run can be read.
 set repair_rounds 8
 set step [clock seconds]
-detailed_route -output_drc $flow_dir/drt_violations.rpt \
+detailed_route -output_drc $flow_dir/drt_violations.rpt -drc_report_iter_step 1 \
     -droute_end_iter $repair_rounds -verbose 1
 stage_time "detailed route" $step
 
