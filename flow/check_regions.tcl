@@ -90,6 +90,26 @@ set regions [dict create \
 set whole [list [list $x1 $y1 $x2 $y2]]
 set gaps [dict values $channels]
 
+# area of a box inside a list of rectangles but outside the soft-blocked areas, in dbu2
+# The blocked pockets lie inside the upper pocket regions, so their cells are counted
+# with the channels, not with the region.
+proc outside_blocked {box rectangles} {
+    global gaps
+    lassign $box x1 y1 x2 y2
+    set area 0.0
+    foreach rectangle $rectangles {
+        lassign $rectangle rx1 ry1 rx2 ry2
+        set cx1 [expr {max($x1, $rx1)}]
+        set cy1 [expr {max($y1, $ry1)}]
+        set cx2 [expr {min($x2, $rx2)}]
+        set cy2 [expr {min($y2, $ry2)}]
+        if {$cx2 > $cx1 && $cy2 > $cy1} {
+            set area [expr {$area + double($cx2 - $cx1) * ($cy2 - $cy1) - [overlap $cx1 $cy1 $cx2 $cy2 $gaps]}]
+        }
+    }
+    return $area
+}
+
 # placeable area
 # Keep-outs and pin channels do not overlap one another, so each is subtracted once.
 proc placeable {rectangles} {
@@ -131,7 +151,7 @@ foreach inst [$block getInsts] {
     dict set cells core [expr {[dict get $cells core] + [overlap {*}$corners $whole]}]
     dict set cells channels [expr {[dict get $cells channels] + [overlap {*}$corners $gaps]}]
     dict for {name rectangles} $regions {
-        set area [overlap {*}$corners $rectangles]
+        set area [outside_blocked $corners $rectangles]
         if {$area > 0} {
             dict set cells $name [expr {[dict get $cells $name] + $area}]
         }

@@ -218,15 +218,16 @@ foreach inst [$$block getInsts] {
 write_db $$::env(FAULT_DB)
 endef
 
-# overlap: the user-state memory moved 50 um west, over the north bank
+# overlap: the user-state memory moved west until it reaches 10 um into the north bank
 define physchecks_placed_overlap
 read_db $$::env(SOURCE_DB)
 source flow/ring.tcl
 set block [ord::get_db_block]
 set inst [ring_find $$block memory]
 set box [$$inst getBBox]
+set north [[ring_find $$block north] getBBox]
 $$inst setPlacementStatus PLACED
-$$inst setLocation [expr {[$$box xMin] - 50000}] [$$box yMin]
+$$inst setLocation [expr {[$$north xMax] - 10000}] [$$box yMin]
 write_db $$::env(FAULT_DB)
 endef
 
