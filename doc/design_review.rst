@@ -196,13 +196,16 @@ built yet is named as such.
      - With every gap soft-blocked, the south row's 600 um of gaps would
        not be placeable and the true starting utilization would be 50.8%.
      - causes rework
-     - Utilization counted over the placeable core; only the pin channels
-       are blocked, and the south row leaves one open opening (560 um in
-       run r18, 600 um since the channels were widened to 60 um in run r26).
+     - Utilization counted over the placeable core; the pin channels are
+       blocked, and the south row leaves one open opening (560 um in run
+       r18, 607 um since the channels were widened). Since run r31 the
+       inner parts of the upper pockets are blocked as well, and the
+       placeable core excludes them.
      - ``make check-placed`` and ``make check-regions``: 44.9% of the
        placeable core at the floorplan, die 4.76 mm2 (run r18); 45.0% and
        4.79 mm2 with 60 um channels (run r26); the flow's 39.9% and
-       5.05 mm2 (run r27), whose regions all pass
+       5.05 mm2 (run r27); 41.7% and 5.39 mm2 with the pockets blocked
+       (run r35), whose regions all pass after repair
    * - F4
      - 42 of the 88 tie pins of the banks' unused port 1 face the core
        edge, and blocked gaps keep tie cells out.
@@ -223,4 +226,6 @@ built yet is named as such.
        pockets) and ``make check-pt-bus`` in CI. The global route of r18's
        global placement leaves 7 and 4 tracks of overflow in the west and
        east upper pockets; after repair and the tree, 205 and 9,595 (the
-       east pocket holds the CG solver's edge)
+       east pocket holds the CG solver's edge). With the pockets' inner
+       parts blocked, 3 and 27 tracks of overflow are left in the
+       west and east upper pockets after the tree (run r35)

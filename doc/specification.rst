@@ -976,7 +976,7 @@ memory and the middle-row bank, also at 25% utilization (runs r10 to r16b).
      - R0
      - core, gap to bank 0
    * - north row, third
-     - user-state memory, 40 um below the core edge
+     - user-state memory, about 40 um below the core edge
      - MX
      - channel along the north edge (write port), core (read port)
    * - north row, east end
@@ -1015,7 +1015,7 @@ right edges in R0) are tied. Where they face the core edge, the tie nets
 route in the pin margin between core and die.
 
 The user-state memory has pins on all four edges and uses both ports, so it
-sits 40 um below the north core edge. Mirrored, its read data, read clock
+sits about 40 um below the north core edge. Mirrored, its read data, read clock
 and most read address bits face the core, and the capture registers of the
 read data sit under it. Its write port faces the channel along the north
 edge, which holds the registers that drive it.
@@ -1026,62 +1026,93 @@ met3 side pins of every macro share one offset and all lie on tracks. The
 met4 pins on the bottom and top edges follow no common grid, and about a
 quarter of them can lie on a track.
 
-Gaps of 60 um between adjacent macros (one in the south row, three in the
+Gaps of 62.1 um between adjacent macros (one in the south row, three in the
 north row) are pin channels. At 40 um the mouths of the two western north
 gaps were the worst spots of the congestion map (runs r21 and r24), and
 60 um took the repaired placement's global overflow from 22,096 to 18,225
-tracks with every other setting the same (runs r23 and r26). They carry the macros' side pins, the north
-pins, the memory's write nets and the supply straps, and a soft placement
-blockage keeps global placement out of them. The south row leaves one
-opening of about 560 um between banks 5 and 4. The west and east banks leave
-pockets of about 250 um above and below them. Rows within the 5.52 um by
-5.44 um keep-out of a macro, and rows shorter than the 14 um tap distance,
-are removed.
+tracks with every other setting the same (runs r23 and r26). They carry
+the macros' side pins, the north pins, the memory's write nets and the
+supply straps, and a soft placement blockage keeps global placement out of
+them. The south row leaves one opening of about 600 um between banks 5 and
+4. The west and east banks leave pockets of about 300 um above and below
+them. Rows within the 5.52 um by 5.44 um keep-out of a macro, and rows
+shorter than the 14 um tap distance, are removed.
+
+The global router divides the die into square tiles of 15 met2 pitches
+(6.9 um) from the die origin. A macro edge that ends part way into a tile
+leaves that tile part of its tracks for the pins and wires of a whole tile,
+and a line of overflow followed the south row's top edges, 5.17 um into
+their tiles (run r27). The side margin, the gaps and the core width are
+therefore whole tiles, and the bottom margin and the core height are taken,
+within four rows, where the south row's top edges and the north row's
+bottom edges reach least into a tile. The memory's drop below the north
+edge is chosen within one tile of 40 um by the same rule. The west and east
+banks and the memory face the logic on two opposite edges, so each is moved
+within one tile to where the worse of the two reaches least. Every edge
+that faces the logic then reaches less than 2 um into its tile.
+
+The upper pockets beside the west and east banks open to the centre through
+one mouth each, which the pass-through bus also crosses. Logic placed deep
+in the west pocket (the CG solver's west end and the sequencer) sent its
+wires through that mouth beside the bus, and it was the worst spot of the
+congestion map (run r27). Soft placement blockages therefore cover the
+pockets' inner parts, leaving a 40 um strip at the core edge for the
+pass-through stage and a 30 um strip below the corner bank for its slice.
+In one outline the global overflow fell from 2,851 to 1,081 tracks with the
+pockets blocked (runs r30 and r31).
 
 Outline
 -------
 
 The outline follows from the standard-cell area after scan replacement and
 a starting utilization of the placeable core. The placeable core is the core
-less the macros, their keep-outs and the blocked pin channels. These take an
+less the macros, their keep-outs, the blocked pin channels and the blocked
+inner parts of the upper pockets. The macros, keep-outs and channels take an
 area that does not depend on the core height, because the banks are flush
-with the edges. The core width is the north row, three banks, the memory and
-three gaps. The height then follows from the area, and the die adds the pin
-margin.
+with the edges, while the blocked pockets grow with it. The core width is
+the north row, three banks, the memory and three gaps, on whole routing
+tiles. The height that gives the starting utilization is found by
+iteration, which converges because the pockets are narrower than the core,
+and is then rounded up to whole rows and raised by up to four rows for the
+routing tiles. The die adds the pin margin.
 
 The specification asks for 45%. At 45% the global route after the clock
-tree overflowed in every attempt (runs r18, r20, r21 and r26, the last by
-30,215 tracks), and the flow starts at 40%, a listed miss: its die of
-5,053,404 um2 is also over the 4,900,000 um2 that the outline allows, while
-its aspect of 1.49 is within 1.4 to 1.6. At 45% the same flow gives a die of
-4,792,535 um2 (aspect 1.57, run r26).
+tree overflowed in every attempt (runs r18, r20, r21 and r26, and r33 with
+the routing tiles and blocked pockets, by 19,137 tracks). The flow starts at
+42%, a listed miss. The outline's aspect of at least 1.4 bounds the height,
+and with it the lowest share, at 41.5% for this netlist; at about that share
+the global route overflowed by 1,081 tracks (run r31), and 42% leaves room
+for the cell area to grow. The die of 5,390,170 um2 is over the 4,900,000
+um2 that the outline allows, and its aspect of 1.41 is within 1.4 to 1.6.
 
-.. list-table:: Outline, run r27
+.. list-table:: Outline, run r34
    :header-rows: 1
    :widths: 44 56
 
    * - item
      - size
    * - standard cells after scan replacement
-     - 913,343 um2
-   * - core width, 3 x 683.1 + 479.78 + 3 x 60.26 um
-     - 2,709.86 um
-   * - macros, keep-outs and pin channels
-     - 2,619,271 um2
-   * - placeable core, 913,343 / 0.40
-     - 2,289,694 um2 (starting utilization 39.9%)
-   * - core height, (2,289,694 + 2,619,271) / 2,709.86 on whole rows
-     - 1,811.52 um (core aspect 1.50)
+     - 918,756 um2
+   * - core width, 3 x 683.1 + 479.78 + 3 x 62.1 um on whole 6.9 um tiles
+     - 2,718.60 um
+   * - macros, keep-outs, pin channels and blocked pockets
+     - 3,003,666 um2
+   * - placeable core, about 918,756 / 0.42
+     - 2,202,127 um2 (starting utilization 41.7%)
+   * - core height on whole rows, with the rows for the routing tiles
+     - 1,914.88 um (core aspect 1.42)
    * - pin margin
-     - 15.18 um at the sides, 16.32 um at the top and bottom
+     - 20.70 um at the sides, 19.04 um at the top and bottom
    * - die
-     - 2,740.22 x 1,844.16 um, 5,053,404 um2 (aspect 1.49)
+     - 2,760.00 x 1,952.96 um, 5,390,170 um2 (aspect 1.41)
    * - central region between the rows
-     - 978.4 um tall
+     - 1,081.8 um tall
    * - pockets beside the west and east banks
-     - 281.0 um tall
+     - 332.6 um tall
+   * - soft-blocked part of each upper pocket
+     - 649.43 x 294.74 um
    * - south opening
-     - 600.3 um wide
+     - 607.2 um wide
 
 Units
 -----
@@ -1133,6 +1164,13 @@ The met5 straps are the block's supply pins ``VPWR`` and ``VGND``. They cross
 the macros and connect to the macros' met4 supply rings. Signals route on
 met1 to met4 only, and met5 carries nothing but the grid.
 
+Each met4 strap takes a via stack down to every rail that it crosses, and
+each stack blocks met2 and met3 tracks and the pin access of the cells
+under it. The met4 pitch is therefore twice the kit's usual 27.14 um: on
+run r31's tree database the global router then found 9.6% more met2
+capacity, and its overflow fell from 1,081 to 452 tracks. A rail carries
+its current at most 27 um to a strap.
+
 .. list-table::
    :header-rows: 1
 
@@ -1146,7 +1184,7 @@ met1 to met4 only, and met5 carries nothing but the grid.
      -
    * - met4 straps, vertical
      - 1.6 um
-     - 27.14 um
+     - 54.28 um
      - 13.57 um
    * - met5 straps, horizontal
      - 1.6 um

@@ -384,6 +384,83 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r22_to_r27_routing_attempts.rst
+   * - r29
+     - 8a9b56b, c87b031 with macro edges on the router's tiles, at 40%
+     - global route
+     - -1.28 (placed), -1.56 (tree), -2.45 (global route)
+     - -82 (placed), -253 (tree), -1,246 (global route)
+     - +0.045 func, +0.05 shift (fast corner alone, after repair)
+     - 12,289 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r29_to_r33_tiles_and_pockets.rst
+   * - r30
+     - 8a9b56b, as r29 at 35% and bin density 0.45
+     - global route
+     - -0.96 (placed), -1.50 (tree), -2.61 (global route)
+     - -66 (placed), -220 (tree), -1,159 (global route)
+     - +0.046 func, +0.05 shift (fast corner alone, after repair)
+     - 2,851 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r29_to_r33_tiles_and_pockets.rst
+   * - r31
+     - 8a9b56b, as r30 with the upper pockets blocked (41% of the placeable core)
+     - global route
+     - -2.29 (placed), -3.31 (tree), -3.83 (global route)
+     - -1,056 (placed), -1,152 (tree), -2,213 (global route)
+     - +0.049 func, +0.05 shift (fast corner alone, after repair)
+     - 1,081 tracks
+     - 164,225 after the first round of detailed routing, 125,787 after the second, 122,525 during the third (stopped)
+     - not counted
+     - not counted
+     - r29_to_r33_tiles_and_pockets.rst
+   * - r32
+     - 8a9b56b, as r29 with the upper pockets blocked
+     - global route
+     - -2.20 (placed), -2.68 (tree), -3.75 (global route)
+     - -329 (placed), -327 (tree), -1,702 (global route)
+     - +0.043 func, +0.05 shift (fast corner alone, after repair)
+     - 7,584 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r29_to_r33_tiles_and_pockets.rst
+   * - r33
+     - 8a9b56b, as r32 at 45% and bin density 0.55
+     - global route
+     - -1.88 (placed), -2.44 (tree), -4.98 (global route)
+     - -257 (placed), -306 (tree), -1,670 (global route)
+     - +0.046 func, +0.05 shift (fast corner alone, after repair)
+     - 19,137 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r29_to_r33_tiles_and_pockets.rst
+   * - r34
+     - fe5936f, 133ebdf at 42% of the placeable core
+     - global route
+     - -1.62 (placed), -2.04 (tree), -2.59 (global route)
+     - -72 (placed), -240 (tree), -1,094 (global route)
+     - +0.049 func, +0.05 shift (fast corner alone, after repair)
+     - 1,514 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r34_r35_retimed_rtl_and_grid.rst
+   * - r35
+     - fe5936f, r34 with met4 straps at 54.28 um (c13be6f)
+     - detailed route, stopped after 3 rounds
+     - -1.62 (placed), -1.85 (tree), -2.40 (global route)
+     - -72 (placed), -109 (tree), -560 (global route)
+     - +0.047 func, +0.05 shift (fast corner alone, after repair)
+     - 1,078 tracks
+     - 107,739 after round 3 (stopped)
+     - not counted
+     - not counted
+     - r34_r35_retimed_rtl_and_grid.rst
 
 RTL freeze
 ==========
@@ -391,15 +468,15 @@ RTL freeze
 The RTL is frozen as it stands in commit 87bbbe9, the last change to
 ``rtl/``, after the first route to a GDS (run r09). From here an RTL change
 needs a reason from a report, a review or a failing test, and its commit
-names that reason. Two reasons stand at the freeze, and neither has been
-acted on:
+names that reason. Two reasons stood at the freeze. The first has not been
+acted on, and the second is taken up by commit fe5936f (below):
 
 - The design synthesises to 107,246 cells against about 40,000 planned
   (run r04), which forces the 25% outline of runs r09 and r10. Bringing it
   near the budget changes the CG solver, the lane array's windows and
   selects and the despreader, which is an architecture change and needs its
   own review first.
-- The divider's remainder path misses setup by 1.13 ns after the clock tree
+- The divider's remainder path missed setup by 1.13 ns after the clock tree
   (run r10) and by 0.86 ns at placement.
 
 Changes after the freeze
@@ -417,3 +494,27 @@ Changes after the freeze
   coverage pass. The rtl check then passes on run r16's stitched netlist
   (7 of 8 items; the eighth was the stale pending row). 255 of 52,425
   compare points rest on 20,000 random cycles, not on proof.
+- ``rtl/roslyn_lane_array.sv``, ``rtl/roslyn_seq.sv`` and
+  ``rtl/roslyn_divider.sv`` are retimed without a change to any cycle's
+  behaviour (commit fe5936f). Reason: the worst setup paths after run r27's
+  clock tree. The lanes' operand registers were reached from the round
+  counter through the matrix diagonal and the correlation unit's element
+  select (-1.79 ns); the diagonal, the lanes' row and column halves and the
+  range gate are now registers kept with the round and step counters. The
+  sequencer's skipped and participant counts went through the 41-bit power
+  key compares (-1.66 ns); the number taken is now counted as the smaller
+  of the candidates and the capacity, which equals the count of candidates
+  ranked below the capacity, because the candidates' ranks are 0 to n - 1.
+  The divider's remainder went through two chained restoring steps
+  (-1.25 ns); one radix-4 digit now comes from parallel compares against d,
+  2d and 3d, with 3d registered at the load. An induction proof in Yosys of
+  a miter of the old and new divider, with the shared registers and the
+  remainder bound in the property, passes, and a random simulation of
+  100,000 divisions, restarts included, found no difference; a comparison
+  of every output port and the lanes' operand registers cycle by cycle
+  against the old RTL, in a bench build outside the project, found none in
+  the twelve bench runs. The bench passes (16 of 16 items, slot 45,904
+  cycles as before), with mutants 27 of 30 and 17 of 20 and coverage 98.9%
+  of lines and 98.2% of branches. At the slow corner without wires the
+  operand registers' arrival falls from 10.28 to 7.41 ns, the remainder's
+  from 9.95 to 9.05 ns and the participant count's from 5.55 to 3.66 ns.
