@@ -15,11 +15,14 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # global placement
 # Timing-driven, without the router's congestion model: with the layer adjustments of
 # routing it inflates cells around the macros and packs the channels.
+# The pins are placed before this stage (pins.tcl), so the placer pulls the cells toward
+# them. No -skip_io: that option ignores the pins and turns the timing-driven and
+# routability-driven modes off (the log then has no GPL-0100 timing-driven iterations).
 # The placer's own bin grid, 512 by 512 bins of 5.2 by 3.4 um on this core, holds about
 # two cells a bin; every run on it diverged near 18% overflow (GPL-0324) and reverted.
 # Bins of 10.3 by 6.8 um converge to 10%.
 set step [clock seconds]
-global_placement -timing_driven -density $place_density -skip_io -bin_grid_count 256
+global_placement -timing_driven -density $place_density -bin_grid_count 256
 stage_time "global placement" $step
 
 # pass-through stages
