@@ -628,14 +628,17 @@ falling edge of the macro clock and is captured beside the macro on the next
 rising edge.
 
 A lane read is granted in the cycle it is requested unless the rules below
-refuse it. Its data returns LRD = 4 cycles after the grant, so a read granted
-in cycle t is on ``cb_rd_valid`` and ``cb_rd_data`` in cycle t + 4. The four
-stages are the slice input register, the macro, the capture register
-and the register after the eight-bank mux at the centre. Reads return in the
+refuse it. Its data returns LRD = 5 cycles after the grant, so a read granted
+in cycle t is on ``cb_rd_valid`` and ``cb_rd_data`` in cycle t + 5. The five
+stages are the slice input register, the macro, the capture register, the
+register after the eight-bank mux at the centre, and a second register at the
+mux tree's last merge beside the lane array, which keeps the lane array's
+window, counters and issue logic off the mux tree's wires. Reads return in the
 order of their grants.
 
 A cancellation write-back is a read-modify-write. Its read phase reads the
-chip through the same path and latency as a lane read. The estimate is then
+chip through the same path as a lane read as far as the register at the
+centre, which holds it four cycles after the grant. The estimate is then
 subtracted with saturation, and the new word waits in a write-back queue of
 four entries for its write phase. Every bank is arbitrated in every cycle, in
 this order:

@@ -269,8 +269,26 @@ module roslyn_cbuf (
     end
   end
 
-  assign cb_rd_valid = lane_return;
-  assign cb_rd_data  = read_word;
+  // lane read register at the last merge, beside the lane array; the write-back returns
+  // leave before it, so their latency is unchanged
+  logic        lane_valid;
+  logic [31:0] lane_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= lane_return;
+    end
+  end
+
+  // read_word holds between reads, so the copy needs no enable
+  always_ff @(posedge clk) begin
+    lane_word <= read_word;
+  end
+
+  assign cb_rd_valid = lane_valid;
+  assign cb_rd_data  = lane_word;
 
   // cancellation. The estimate of the next word to arrive is picked out a cycle ahead,
   // so that no entry multiplexer lies ahead of the subtraction.

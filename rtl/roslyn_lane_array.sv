@@ -1,6 +1,6 @@
 module roslyn_lane_array #(
   parameter int N_LANES = 6,
-  parameter int LRD     = 4
+  parameter int LRD     = 5
 ) (
   input  logic               clk,
   input  logic               rst_n,
