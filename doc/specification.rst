@@ -653,7 +653,16 @@ this order:
    write-back read is granted in that cycle on any bank, because lane reads
    and write-back reads share one read path.
 
-A refused request is held by the engine and granted in a later cycle.
+A refused request is held by the engine and granted in a later cycle. The
+engine keeps its lane reads in a queue of two requests in front of the chip
+buffer: the lane array counts a read as it enters the queue, against the room
+left at the start of the cycle, and the queue's head is requested from flops,
+so the grant decides nothing in the lane array in the cycle it is given. A
+read thus reaches the lane array no sooner than six cycles after it is counted.
+The last read of a correlation pass is granted alone, with no lane read in the
+cycle after it, because the next pass's first chip must not arrive while the
+window reloads for that pass's last issue.
+
 ``cb_wr_busy`` is high while a granted write-back has not yet been written
 into its bank. A queued write-back is dropped without a write if the antenna
 writer stores the same chip after its read, so that a late write-back never

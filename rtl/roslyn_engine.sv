@@ -114,7 +114,8 @@ module roslyn_engine #(
   // chip reads and rebuilt chips
   logic       chip_want;
   logic [9:0] chip_offset;
-  logic       chip_issued;
+  logic       chip_end;
+  logic       chip_room;
   logic       rb_done;
   logic       recon_done;
   logic       lane_abort;
@@ -185,7 +186,6 @@ module roslyn_engine #(
     .cb_rd_req        (cb_rd_req),
     .cb_rd_addr       (cb_rd_addr),
     .cb_rd_gnt        (cb_rd_gnt),
-    .chip_issued      (chip_issued),
     .run              (run),
     .cg_iter          (cg_iter),
     .diag_load        (diag_load),
@@ -212,6 +212,8 @@ module roslyn_engine #(
     .pass_start       (pass_start),
     .chip_want        (chip_want),
     .chip_offset      (chip_offset),
+    .chip_end         (chip_end),
+    .chip_room        (chip_room),
     .cur_mode         (cur_mode),
     .rb_done          (rb_done),
     .recon_done       (recon_done),
@@ -257,9 +259,10 @@ module roslyn_engine #(
     .slot_cycles      (slot_cycles)
   );
 
+  // the lane array counts a read as it enters the sequencer's queue, a cycle ahead of the grant
   roslyn_lane_array #(
     .N_LANES (N_LANES),
-    .LRD     (LRD)
+    .LRD     (LRD + 1)
   ) u_lane_array (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -277,7 +280,8 @@ module roslyn_engine #(
     .pass_start     (pass_start),
     .chip_want      (chip_want),
     .chip_offset    (chip_offset),
-    .chip_issued    (chip_issued),
+    .chip_end       (chip_end),
+    .chip_room      (chip_room),
     .chip_valid     (cb_rd_valid),
     .chip_data      (cb_rd_data),
     .rb_valid       (rb_valid),

@@ -1,6 +1,6 @@
 module roslyn_lane_array #(
   parameter int N_LANES = 6,
-  parameter int LRD     = 5
+  parameter int LRD     = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,7 +22,8 @@ module roslyn_lane_array #(
   // chip reads
   output logic               chip_want,
   output logic [9:0]         chip_offset,
-  input  logic               chip_issued,
+  output logic               chip_end,
+  input  logic               chip_room,
   input  logic               chip_valid,
   input  logic [31:0]        chip_data,
 
@@ -226,10 +227,13 @@ module roslyn_lane_array #(
   assign pw_data     = (cur.mode != RECON && rb_take) ? rb_word : chip_data;
   assign corr_arrive = (cur.mode == CORR) && chip_valid;
 
-  // chip read requests
+  // chip read requests, counted as they enter the sequencer's read queue
   logic [9:0] corr_req;
   logic [3:0] corr_req_pass;
-  logic       corr_gap;
+  logic       chip_issued;
+
+  assign chip_issued = chip_want && chip_room;
+  assign chip_end    = (cur.mode == CORR) && (corr_req == 10'(SPAN - 1));
 
   always_comb begin
     chip_want   = 1'b0;
@@ -238,7 +242,7 @@ module roslyn_lane_array #(
       chip_want   = (feed_req != 10'(FEED)) && (feed_req - feed_used < 10'(STAGE));
       chip_offset = 10'(WIN) + feed_req;
     end else if (cur.mode == CORR) begin
-      chip_want   = !corr_gap && (corr_req_pass != 4'(CPASSES));
+      chip_want   = (corr_req_pass != 4'(CPASSES));
       chip_offset = corr_req;
     end else if (pend_valid && pend.mode == FILTER) begin
       chip_want   = (pw_req != 4'(WIN));
@@ -255,7 +259,6 @@ module roslyn_lane_array #(
       pw_req    <= '0;
       corr_req  <= '0;
       corr_req_pass <= '0;
-      corr_gap  <= 1'b0;
     end else begin
       if (start) begin
         feed_req  <= '0;
@@ -285,9 +288,9 @@ module roslyn_lane_array #(
         end
       end
 
-      // later passes start from the head chips kept in the preload registers; one idle
-      // request slot between passes keeps a chip from arriving with the pass's last issue
-      corr_gap <= 1'b0;
+      // later passes start from the head chips kept in the preload registers; the read
+      // queue leaves a free grant slot after a pass's last request, so that no chip arrives
+      // with the pass's last issue
       if (start && pend.mode == CORR) begin
         corr_req      <= '0;
         corr_req_pass <= '0;
@@ -295,7 +298,6 @@ module roslyn_lane_array #(
         if (corr_req == 10'(SPAN - 1)) begin
           corr_req      <= 10'd8;
           corr_req_pass <= corr_req_pass + 4'd1;
-          corr_gap      <= 1'b1;
         end else begin
           corr_req <= corr_req + 10'd1;
         end

@@ -15,7 +15,6 @@ module roslyn_seq #(
   output logic             cb_rd_req,
   output logic [11:0]      cb_rd_addr,
   input  logic             cb_rd_gnt,
-  output logic             chip_issued,
 
   // configuration
   input  logic             run,
@@ -48,6 +47,8 @@ module roslyn_seq #(
   input  logic             pass_start,
   input  logic             chip_want,
   input  logic [9:0]       chip_offset,
+  input  logic             chip_end,
+  output logic             chip_room,
   input  logic [2:0]       cur_mode,
   input  logic             rb_done,
   input  logic             recon_done,
@@ -402,8 +403,9 @@ module roslyn_seq #(
                  : (pend_mode == RECON)  ? r_loaded : 1'b1;
 
   // chip reads: correlation, running filter, preload of the queued filter; the offset comes
-  // late from the lane array and the grant depends on the bank bits, so a prefix adder is used
+  // late from the lane array, so a prefix adder is used
   logic [11:0] rd_base;
+  logic [11:0] rd_addr;
 
   always_comb begin
     if (cur_mode == CORR) begin
@@ -419,12 +421,73 @@ module roslyn_seq #(
     .a        (rd_base),
     .b        ({2'b00, chip_offset}),
     .carry_in (1'b0),
-    .sum      (cb_rd_addr)
+    .sum      (rd_addr)
   );
 
-  assign cb_rd_req = chip_want && !dropped;
+  // Read queue of two requests. The lane array counts a request as it enters, against the
+  // room left at the cycle's start, and the chip buffer grants the head from flops, so the
+  // grant and its bank decode stay beside the chip buffer and never reach the lane array.
+  logic [1:0]  queue_valid;
+  logic [11:0] queue_addr [2];
+  logic [1:0]  queue_end;
+  logic [1:0]  valid_next;
+  logic [11:0] addr_next [2];
+  logic [1:0]  end_next;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        grant_gap;
 
-  assign chip_issued = cb_rd_req && cb_rd_gnt;
+  assign chip_room  = !queue_valid[1] && !dropped;
+  assign queue_push = chip_want && chip_room;
+  assign cb_rd_req  = queue_valid[0] && !dropped && !grant_gap;
+  assign cb_rd_addr = queue_addr[0];
+  assign queue_pop  = cb_rd_req && cb_rd_gnt;
+
+  always_comb begin
+    valid_next   = queue_valid;
+    addr_next[0] = queue_addr[0];
+    addr_next[1] = queue_addr[1];
+    end_next     = queue_end;
+    if (queue_pop) begin
+      valid_next[0] = queue_valid[1];
+      addr_next[0]  = queue_addr[1];
+      end_next[0]   = queue_end[1];
+      valid_next[1] = 1'b0;
+    end
+    if (queue_push) begin
+      if (!valid_next[0]) begin
+        valid_next[0] = 1'b1;
+        addr_next[0]  = rd_addr;
+        end_next[0]   = chip_end;
+      end else begin
+        valid_next[1] = 1'b1;
+        addr_next[1]  = rd_addr;
+        end_next[1]   = chip_end;
+      end
+    end
+  end
+
+  // A correlation pass's last read is granted alone: the next pass's first chip must not
+  // arrive in the cycle of the pass's last issue, when the window reloads. A dropped slot
+  // empties the queue, whose requests would never be granted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      grant_gap   <= 1'b0;
+    end else if (dropped) begin
+      queue_valid <= '0;
+      grant_gap   <= 1'b0;
+    end else begin
+      queue_valid <= valid_next;
+      grant_gap   <= queue_pop && queue_end[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_addr[0] <= addr_next[0];
+    queue_addr[1] <= addr_next[1];
+    queue_end     <= end_next;
+  end
 
   // weights into vector register 0, taps into vector register 1
   always_comb begin
