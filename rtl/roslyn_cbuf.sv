@@ -269,8 +269,8 @@ module roslyn_cbuf (
     end
   end
 
-  // lane read register at the last merge, beside the lane array; the write-back returns
-  // leave before it, so their latency is unchanged
+  // lane read register at the last merge, beside the lane array; write-back returns leave
+  // before it
   logic        lane_valid;
   logic [31:0] lane_word;
 

@@ -424,9 +424,9 @@ module roslyn_seq #(
     .sum      (rd_addr)
   );
 
-  // Read queue of two requests. The lane array counts a request as it enters, against the
-  // room left at the cycle's start, and the chip buffer grants the head from flops, so the
-  // grant and its bank decode stay beside the chip buffer and never reach the lane array.
+  // read queue of two requests: the lane array counts a read as it enters, against the room
+  // at the cycle's start, and the grant takes the head from flops, so it never reaches the
+  // lane array
   logic [1:0]  queue_valid;
   logic [11:0] queue_addr [2];
   logic [1:0]  queue_end;
@@ -467,9 +467,9 @@ module roslyn_seq #(
     end
   end
 
-  // A correlation pass's last read is granted alone: the next pass's first chip must not
-  // arrive in the cycle of the pass's last issue, when the window reloads. A dropped slot
-  // empties the queue, whose requests would never be granted.
+  // a correlation pass's last read is granted alone, so that the next pass's first chip
+  // cannot arrive while the window reloads for the pass's last issue; a dropped slot empties
+  // the queue, since its reads would never be granted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
