@@ -518,3 +518,35 @@ Changes after the freeze
   of lines and 98.2% of branches. At the slow corner without wires the
   operand registers' arrival falls from 10.28 to 7.41 ns, the remainder's
   from 9.95 to 9.05 ns and the participant count's from 5.55 to 3.66 ns.
+- ``rtl/roslyn_cbuf.sv``, ``rtl/roslyn_seq.sv``, ``rtl/roslyn_lane_array.sv``
+  and ``rtl/roslyn_engine.sv`` take the chip buffer's read path apart at the
+  lane array (commits daf74df and a252e65). Reason: the worst setup paths at
+  run r35's global route, the lane array's chip request counters
+  (``feed_req``, ``corr_req_pass``, -2.31 ns), which counted a read on the
+  chip buffer's grant of the same cycle from across the die, and the
+  register stage at the read mux's last merge that the architecture names
+  for this case under "Timing plan and known risks". The lane reads pass one more register
+  after the central read register, so their data and valid reach the lane
+  array's window, staging counter and correlation issue from a flop, and
+  return five cycles after the grant instead of four; write-back reads keep
+  their four. The lane array now counts a read as it enters a queue of two
+  requests in the sequencer, against a room signal from the queue's flops,
+  and the chip buffer grants the queue's head, whose request and address
+  are flops, so no grant reaches the lane array. The idle slot after a
+  correlation pass's last read moved from the lane array's requests to the
+  queue's grants, because a refusal could otherwise close it; without it
+  the bench fails ten of twelve runs. Reads keep their order, so every
+  chip, lane operand and write-back is as before: a comparison in a bench
+  build outside the project found the chip words into the lane array, each
+  lane's issued operands and the write-backs identical in order to the RTL
+  before the change in eleven of the twelve runs; in the overrun run the
+  slot is dropped at the same cycle, by then with three issues a lane and
+  two write-backs fewer. The bench passes (16 of 16 items) and the
+  workload's slot grows from 45,904 to 45,925 cycles: one cycle at the
+  first round boundary of each of the fifteen filter passes and one at the
+  correlation's first chip from the register, four at the correlation and
+  one at a filter pass from the queue. Mutants 27 of 30 and 18 of 20,
+  coverage 98.87% of lines and 98.23% of branches. Synthesis gives 107,796
+  cells (107,841 before) and 812,016 um2 (810,934), 920,220 um2 after scan
+  replacement (918,756), with 17,285 scan flops (17,224). No layout run
+  has this RTL yet.

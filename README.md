@@ -30,16 +30,17 @@ RTL of commit fe5936f with the flow of commit c13be6f. Its global route
 still overflows by 1,078 tracks, and its detailed route did not converge.
 Figures of DRC, LVS and sign-off come from runs r10, r10b and r16b on the
 former bank grid, which no longer exists in the flow, and are marked so.
-Each figure names its run. The RTL was frozen at commit 87bbbe9; two
-changes since then (commits 8a9b56b and fe5936f) have their reasons in the
-runs table. Every miss stands in `signoff/pending` with its figure.
+Each figure names its run. The RTL was frozen at commit 87bbbe9; three
+changes since then (commits 8a9b56b, fe5936f, and daf74df with a252e65)
+have their reasons in the runs table. No layout run has the third yet.
+Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | CI, ebc7fb6 |
-| steady-state slot of three users, six lanes | at most 46,000 cycles | 45,904 (the first slot after reset: 45,614) | workload run, CI, ebc7fb6 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI, ebc7fb6 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | CI, ebc7fb6 |
+| bench runs against the model | all pass | 12 of 12 pass | `make function`, a252e65 |
+| steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, a252e65 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, a252e65 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | `make function`, a252e65 |
 | control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, ebc7fb6 |
 | scan chains | 16, shift through every chain | 16 chains, 17,224 flops, shift passes (`make scan-sim`) | CI, ebc7fb6 (global placement) |
 | standard cells | about 40,000 placed | 107,841 synthesised, 918,756 um2 after scan replacement | r34, r35 |
@@ -72,9 +73,11 @@ runs table. Every miss stands in `signoff/pending` with its figure.
   sequencer; the lanes route almost clean. The detailed route of r35 (1,078 tracks of global overflow) fell from 148,795 to 112,967 and 107,739 violations in its first three rounds, with the same spatial pattern, and was stopped there by the end of the session; its log went with the machine, so the figures stand as read during the run.
 - Global routing after the clock tree overflows by 1,078 tracks (run r35),
   beside the west bank, where the read mux and the sequencer meet the lane
-  array, and along the south row's top edges. The RTL cures named in the
-  plan are not made: a register stage at the read mux's merge point nearest
-  the lanes, and the lane array's window and select logic.
+  array, and along the south row's top edges. Of the RTL cures named in the
+  plan, the register stage at the read mux's merge point nearest the lanes
+  is made, with a read queue in the sequencer (commits daf74df and
+  a252e65), but has not been through a layout run; the lane array's window
+  and select logic is not changed.
 - Starting utilization 42% and a die of 5,390,170 um2 are listed misses
   against 45% and 4,900,000 um2 (`signoff/pending`). The aspect goal of at
   least 1.4 bounds how far the outline can grow.
@@ -82,8 +85,9 @@ runs table. Every miss stands in `signoff/pending` with its figure.
 - Timing: placed WNS -1.62 ns against the 0.6 ns the plan allows; at global
   route -2.40 ns (r35), led by the CG solver's vector update adders, the
   lane array's chip request counters fed by the chip buffer's issue signal,
-  and the CG solver's `sig` registers. The clock tree's insertion delay is
-  6.4 to 7.3 ns at the slow corner.
+  and the CG solver's `sig` registers; since commit a252e65 those counters
+  count reads into the sequencer's read queue and no longer see the grant.
+  The clock tree's insertion delay is 6.4 to 7.3 ns at the slow corner.
 - Stage margins: synthesis maps at 60% of the period. At 90% the CG unit's
   tail, the sequencer's skipped count and the divider missed by up to
   4.33 ns (run r19, before the retiming of commit fe5936f).
