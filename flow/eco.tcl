@@ -259,7 +259,7 @@ if {$resume} {
     remove_fillers
     set before [snapshot]
     # the routing stage's layers and adjustments
-    set_global_routing_layer_adjustment met1 0.3
+    set_global_routing_layer_adjustment met1 0.6
     set_global_routing_layer_adjustment met2 0.2
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.1

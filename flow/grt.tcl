@@ -43,12 +43,16 @@ stage_time "electrical repair" $step
 
 # global routing
 # Signals stay on met1 to met4, clocks on met3 and met4. The lower layers lose more of
-# their capacity to pin access.
+# their capacity to pin access. Met1 keeps only 40% of its tracks: at 70% the detailed
+# router could not build the met1 wiring planned between the cells' pins, and met1 shorts
+# stalled near 75,000; at 40% the global route reports more overflow (19,406 tracks
+# against 708) but the detailed route stands at 81,230 violations after three rounds
+# against 110,040 (runs r41 and r39, the same tree database).
 # The router is stopped after a fixed number of rip-up rounds and keeps what overflow is
 # left, because on this design it does not reach zero (run r08). The detailed router then
 # works out the rest, and the overflow is reported.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
