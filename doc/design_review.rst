@@ -205,7 +205,8 @@ built yet is named as such.
        placeable core at the floorplan, die 4.76 mm2 (run r18); 45.0% and
        4.79 mm2 with 60 um channels (run r26); the flow's 39.9% and
        5.05 mm2 (run r27); 41.7% and 5.39 mm2 with the pockets blocked
-       (run r35), whose regions all pass after repair
+       (run r35), and 41.8% on the RTL with the read stage (run r39),
+       whose regions all pass after the tree and hold repair
    * - F4
      - 42 of the 88 tie pins of the banks' unused port 1 face the core
        edge, and blocked gaps keep tie cells out.

@@ -1530,7 +1530,11 @@ Internal paths
        balanced with the slice registers after the tree is built.
    * - capture register to lane array
      - one cycle through one eight-to-one mux stage at the centre, from the
-       farthest bank
+       farthest bank, then one cycle from the central read register to a
+       second register at the last merge beside the lane array. The second
+       stage was added because the lane array's request counters and window
+       missed setup by up to 2.31 ns at global route (run r35); it is
+       measured in run r39
    * - write data to the banks
      - one cycle from the centre to each slice's input register, then a
        short net to the macro pin

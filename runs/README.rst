@@ -461,6 +461,72 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r34_r35_retimed_rtl_and_grid.rst
+   * - r36
+     - fe5936f, 273d6f4 (global placement with pins, timing-driven)
+     - global route
+     - -1.65 (placed), -1.79 (tree), -6.63 (global route)
+     - -760 (placed), -867 (tree), -2,902 (global route)
+     - +0.05 func, +0.05 shift (fast corner alone, after repair)
+     - 7,863 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
+   * - r37
+     - fe5936f, r36 with the routability-driven mode
+     - global route
+     - -1.37 (placed), -2.02 (tree), -8.42 (global route)
+     - -1,188 (placed), -616 (tree), -2,939 (global route)
+     - +0.039 func, +0.047 shift (fast corner alone, after repair)
+     - 10,488 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
+   * - r38
+     - a252e65, r36's flow
+     - global route
+     - -2.00 (placed), -1.46 (tree), -3.60 (global route)
+     - -638 (placed), -260 (tree), -1,700 (global route)
+     - +0.046 func, +0.05 shift (fast corner alone, after repair)
+     - 8,844 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
+   * - r39
+     - a252e65, 04856f3 (r35's flow)
+     - detailed route, stopped after 3 rounds
+     - -1.75 (placed), -1.40 (tree), -2.25 (global route)
+     - -133 (placed), -204 (tree), -643 (global route)
+     - +0.048 func, +0.05 shift (fast corner alone, after repair)
+     - 708 tracks
+     - 110,040 after round 3 (stopped)
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
+   * - r40
+     - a252e65, r39 with the pins in global placement
+     - global route
+     - -0.99 (placed), -1.58 (tree), -3.61 (global route)
+     - -165 (placed), -503 (tree), -2,161 (global route)
+     - +0.049 func, +0.042 shift (fast corner alone, after repair)
+     - 12,513 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
+   * - r41
+     - a252e65, r39's tree database with met1 at 40% in the global route (cbc358e)
+     - detailed route, 3 rounds
+     - -6.79 (global route)
+     - -1,502 (global route)
+     - as r39
+     - 19,406 tracks
+     - 81,230 after round 3
+     - not counted
+     - not counted
+     - r36_to_r41_placement_modes_and_met1.rst
 
 RTL freeze
 ==========
@@ -548,5 +614,5 @@ Changes after the freeze
   one at a filter pass from the queue. Mutants 27 of 30 and 18 of 20,
   coverage 98.87% of lines and 98.23% of branches. Synthesis gives 107,796
   cells (107,841 before) and 812,016 um2 (810,934), 920,220 um2 after scan
-  replacement (918,756), with 17,285 scan flops (17,224). No layout run
-  has this RTL yet.
+  replacement (918,756), with 17,285 scan flops (17,224). Its layout
+  runs are r38 to r40.

@@ -10,9 +10,9 @@ rebuilt signal from a 4,096-chip buffer in order of power. The block,
 chip-buffer banks flush with the core edge and the user-state memory below
 the north edge.
 
-![placed layout](runs/r35_placed.png)
+![placed layout](runs/r39_placed.png)
 
-Placed layout of run r35 on the edge-ring floorplan (macros grey, lanes red,
+Placed layout of run r39 on the edge-ring floorplan (macros grey, lanes red,
 lane array orange, CG solver purple, correlation dark blue, sequencer light
 blue, despreader green, chip buffer yellow, pass-through stages black at the
 west and east edges; the white inner parts of the upper pockets are
@@ -25,15 +25,17 @@ specification: every bank flush with the core edge, 62.1 um pin channels,
 the macro edges that face the logic near the global router's tile
 boundaries, the inner parts of the upper pockets soft-blocked, met4 straps
 at 54.28 um, and the outline derived from 42% of the placeable core, a
-listed miss against the specification's 45%. Run r35, the latest, is the
-RTL of commit fe5936f with the flow of commit c13be6f. Its global route
-still overflows by 1,078 tracks, and its detailed route did not converge.
-Figures of DRC, LVS and sign-off come from runs r10, r10b and r16b on the
-former bank grid, which no longer exists in the flow, and are marked so.
-Each figure names its run. The RTL was frozen at commit 87bbbe9; three
-changes since then (commits 8a9b56b, fe5936f, and daf74df with a252e65)
-have their reasons in the runs table. No layout run has the third yet.
-Every miss stands in `signoff/pending` with its figure.
+listed miss against the specification's 45%. Run r39 is the RTL of commit
+a252e65 with the flow of commit 04856f3. Its global route overflows by 708
+tracks, the least so far, and its detailed route did not converge (110,040
+violations after three rounds). Run r41 routes r39's tree database with the
+global route of commit cbc358e, the flow's present setting, and stands at
+81,230 violations after three rounds. Figures of DRC, LVS and
+sign-off come from runs r10, r10b and r16b on the former bank grid, which
+no longer exists in the flow, and are marked so. Each figure names its
+run. The RTL was frozen at commit 87bbbe9; three changes since then
+(commits 8a9b56b, fe5936f, and daf74df with a252e65) have their reasons in
+the runs table. Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,21 +43,21 @@ Every miss stands in `signoff/pending` with its figure.
 | steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, a252e65 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, a252e65 |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | `make function`, a252e65 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, ebc7fb6 |
-| scan chains | 16, shift through every chain | 16 chains, 17,224 flops, shift passes (`make scan-sim`) | CI, ebc7fb6 (global placement) |
-| standard cells | about 40,000 placed | 107,841 synthesised, 918,756 um2 after scan replacement | r34, r35 |
-| starting utilization | 45% of the placeable core | 41.7%, a listed miss: every global route at 45% overflowed (19,137 tracks with the present floorplan, r33) | r35 |
-| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r35; r33 |
-| die aspect | 1.4 to 1.6 | 1.413 | r35 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -1.62 ns, TNS -72 ns | r35 |
-| core_clk after the clock tree | met | WNS -1.85 ns, TNS -109 ns before hold repair | r35 |
-| global routing | no overflow before detailed routing | 1,078 tracks, 52.7% of the met1 to met4 tracks used; WNS -2.40 ns, TNS -560 ns there | r35 |
-| utilization by region (`make check-regions`) | every region at most 65% after repair | passes: centre 52.3%, upper pockets' strips 51.0% and 63.3%, lower pockets 47 to 52%, south opening 48.7% | r35 |
-| floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, ebc7fb6; r35 |
-| constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, ebc7fb6 |
-| hold after the tree, fast corner alone | met in both modes | +0.047 ns in func and +0.05 ns in shift after 1,389 hold buffers | r35 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 04856f3 |
+| scan chains | 16, shift through every chain | 16 chains, 17,285 flops, shift passes (`make scan-sim`) | CI, 04856f3 (global placement) |
+| standard cells | about 40,000 placed | 107,796 synthesised, 920,220 um2 after scan replacement | r39 |
+| starting utilization | 45% of the placeable core | 41.8%, a listed miss: every global route at 45% overflowed (19,137 tracks with the present floorplan, r33) | r39 |
+| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r39; r33 |
+| die aspect | 1.4 to 1.6 | 1.413 | r39 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -1.75 ns at the `axi_phase` output, whose budget counts the clock latency before the tree; -0.88 ns on register paths; TNS -133 ns | r39 |
+| core_clk after the clock tree | met | WNS -1.40 ns, TNS -204 ns before hold repair | r39 |
+| global routing | no overflow before detailed routing | 708 tracks, 52.0% of the met1 to met4 tracks used (met1 58.9%, met3 60.3%, met4 29.3%); WNS -2.25 ns, TNS -643 ns there | r39 |
+| utilization by region (`make check-regions`) | every region at most 65% after repair | passes after the tree and hold repair: centre 57.1%, upper pockets 59.9% and 62.1%, lower pockets 57.8% and 51.1%, south opening 53.7% | r39 |
+| floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, 04856f3; r39 |
+| constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, 04856f3 |
+| hold after the tree, fast corner alone | met in both modes | +0.048 ns in func and +0.05 ns in shift after 1,159 hold buffers | r39 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
-| detailed routing | clean | does not converge: 148,795 violations after the first round, 112,967 after the second, 107,739 after the third, when the session stopped it (r35); 125,787 after two rounds with 81,456 met1 shorts (r31) | r35; r31 |
+| detailed routing | clean | does not converge: 152,051, 117,722 and 110,040 violations after three rounds (73,515 met1 shorts), where it was stopped (r39); with met1 at 40% in the global route 163,399, 94,051 and 81,230 (40,307 met1 shorts) on the same tree database (r41) | r39; r41 |
 | antennas | none | not run on the ring; 1,343 nets on the former grid | sign-off, r16b |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passed on the RTL before commit fe5936f; 255 of 52,425 points rested on 20,000 random cycles; not run since | `--only rtl`, r16 |
 | setup and hold, extracted | met | not run on the ring; setup -2.37 ns, hold -2.63 ns in shift on the former grid | sign-off, r10 |
@@ -65,29 +67,33 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- Detailed routing does not converge on the ring. With 1,081 tracks of
-  global overflow (run r31) the violations went from 164,225 to 125,787 in
-  two rounds and then stalled; met1 shorts did not fall at all (82,881 and
-  81,456). They are 0.14 um via landings on met1 in the CG solver's block
-  and where the lane array meets the chip buffer's read mux and the
-  sequencer; the lanes route almost clean. The detailed route of r35 (1,078 tracks of global overflow) fell from 148,795 to 112,967 and 107,739 violations in its first three rounds, with the same spatial pattern, and was stopped there by the end of the session; its log went with the machine, so the figures stand as read during the run.
-- Global routing after the clock tree overflows by 1,078 tracks (run r35),
-  beside the west bank, where the read mux and the sequencer meet the lane
-  array, and along the south row's top edges. Of the RTL cures named in the
-  plan, the register stage at the read mux's merge point nearest the lanes
-  is made, with a read queue in the sequencer (commits daf74df and
-  a252e65), but has not been through a layout run; the lane array's window
-  and select logic is not changed.
+- Detailed routing does not converge on the ring. Run r39 (708 tracks of
+  global overflow) went from 152,051 to 117,722 and 110,040 violations in
+  three rounds, as r31 and r35 did; 73,515 of them are met1 shorts between
+  signal nets. The horizontal layers are full: the global route uses met1
+  to 58.9% and met3 to 60.3% against met4's 29.3%, and met1 carries a third
+  of the wire. The shorts lie in the CG solver, the despreader, the
+  correlation unit, the lane array and the sequencer; the lanes route almost
+  clean. With met1 keeping 40% of its tracks in the global route (run r41,
+  commit cbc358e, now the flow's setting) the same database reached 81,230
+  violations after three rounds, with met1 shorts halved but again flat near
+  40,000 between rounds. The cure left lies in the amount of horizontal
+  wiring of those units (the size and structure below).
+- The global overflow left (708 tracks, run r39) lies beside the west
+  bank, where the read mux, the sequencer and the lane array meet, and at
+  the middle of the south row's top edge. The register stage at the read
+  mux's merge point nearest the lanes is made, with a read queue in the
+  sequencer (commits daf74df and a252e65); the lane array's window and
+  select logic is not changed.
 - Starting utilization 42% and a die of 5,390,170 um2 are listed misses
   against 45% and 4,900,000 um2 (`signoff/pending`). The aspect goal of at
   least 1.4 bounds how far the outline can grow.
-- Size: the design is 107,841 cells against about 40,000 planned.
-- Timing: placed WNS -1.62 ns against the 0.6 ns the plan allows; at global
-  route -2.40 ns (r35), led by the CG solver's vector update adders, the
-  lane array's chip request counters fed by the chip buffer's issue signal,
-  and the CG solver's `sig` registers; since commit a252e65 those counters
-  count reads into the sequencer's read queue and no longer see the grant.
-  The clock tree's insertion delay is 6.4 to 7.3 ns at the slow corner.
+- Size: the design is 107,796 cells against about 40,000 planned.
+- Timing: at global route WNS is -2.25 ns (r39), led by the CG solver's
+  `b_exp_main` and `sig_im` registers, the lanes' carry-save accumulators
+  (with slews of 4.2 ns on lane 1's nets) and the lane array's window
+  registers. The clock tree's insertion delay is 6.4 to 7.3 ns at the slow
+  corner (r27).
 - Stage margins: synthesis maps at 60% of the period. At 90% the CG unit's
   tail, the sequencer's skipped count and the divider missed by up to
   4.33 ns (run r19, before the retiming of commit fe5936f).
@@ -98,7 +104,8 @@ Every miss stands in `signoff/pending` with its figure.
 - Electrical repair after routing, the ECO stage, DRC, LVS, IR drop, views
   and the correlation records (`fit-rc`, `check-margins` on a routed run)
   wait for a clean route of the ring.
-- CI: `.ci/run` passed on a fresh clone of ebc7fb6 with an empty HOME in 1,224 s (about 20 minutes, beside a detailed route on the same machine).
+- CI: `.ci/run` passed on a fresh clone of 04856f3 with an empty HOME in
+  1,278 s (21 minutes, beside a detailed route on the same machine).
 - The SRAM macros have typical-corner timing only; the flow scales them to
   the slow and fast corners by the kit's standard-cell delay ratios (1.709
   and 0.654) on top of the 10% that sign-off asks for, so every figure that
