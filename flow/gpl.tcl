@@ -14,11 +14,11 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 # global placement
 # Wirelength-driven, with the pins left out (-skip_io, which also turns the timing-driven
-# and routability-driven modes off); setup is repaired in the next stage. Placed with the
-# pins and in timing-driven mode, the lane array spread across the lower middle band, gpl kept 8.7%
-# of buffer area and took 53 minutes, and the global route overflowed by 7,863 tracks
-# against 1,078 (runs r36 and r35). The router's congestion model inflated cells by half
-# and packed them to a density of 0.77, and its global route overflowed by 10,488 (run r37).
+# and routability-driven modes off); setup is repaired in the next stage. With the pins,
+# the lane array spread across the lower middle band and the global route overflowed by
+# 12,513 tracks against 708 (runs r40 and r39). The timing-driven mode also kept 8.7% of
+# buffer area and took 53 minutes (run r36). The router's congestion model inflated cells
+# by half, packed them to a density of 0.77 and overflowed by 10,488 tracks (run r37).
 # The placer's own bin grid, 512 by 512 bins of 5.2 by 3.4 um on this core, holds about
 # two cells a bin; every run on it diverged near 18% overflow (GPL-0324) and reverted.
 # Bins of 10.3 by 6.8 um converge to 10%.
