@@ -126,14 +126,19 @@ gds: finish
 		$(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 		--out $(FLOW)/final.gds)
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner,
-# one OpenROAD session a corner.
+# Hand-off views: GDS, abstract LEF, netlist, and Liberty and SPEF for each corner, one
+# OpenROAD session a corner; then the SDC of each mode, one session a mode.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
 views: gds
 	@mkdir -p build/views
 	@for corner in $(VIEW_CORNERS); do \
 		CORNER=$$corner VIEWS_DIR=build/views $(OPENROAD) flow/views.tcl > build/views/$$corner.log 2>&1 \
 			|| { tail -n 20 build/views/$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+		MODE=$$mode VIEWS_DIR=build/views $(OPENROAD) flow/views_sdc.tcl > build/views/sdc_$$mode.log 2>&1 \
+			|| { tail -n 20 build/views/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(FLOW)/final.gds build/views/roslyn_eq.gds
 	@ls build/views

@@ -21,9 +21,13 @@ proc read_libraries {corner} {
 }
 
 # Sign-off reads the SDC with the corner in SIGNOFF_CORNER and SIGNOFF_ROLE; the flow does the same.
-# Any STA warning while reading it (an object that matches nothing) stops the run.
-proc read_constraints {mode corner} {
+# Any STA warning while reading it (an object that matches nothing) stops the run. A copy
+# of the mode's SDC may be named in place of constraints/MODE.sdc.
+proc read_constraints {mode corner {sdc ""}} {
     global corner_of
+    if {$sdc eq ""} {
+        set sdc constraints/$mode.sdc
+    }
     set ::env(SIGNOFF_MODE) $mode
     set ::env(SIGNOFF_CORNER) $corner
     foreach role [array names corner_of] {
@@ -32,16 +36,32 @@ proc read_constraints {mode corner} {
         }
     }
     utl::redirectStringBegin
-    set failed [catch {read_sdc constraints/$mode.sdc} message]
+    set failed [catch {read_sdc $sdc} message]
     set said [utl::redirectStringEnd]
     puts -nonewline $said
     if {$failed} {
-        error "constraints/$mode.sdc: $message"
+        error "$sdc: $message"
     }
     set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $said]
     if {[llength $warnings]} {
-        error "constraints/$mode.sdc: [llength $warnings] warning(s) while reading, first: [lindex $warnings 0]"
+        error "$sdc: [llength $warnings] warning(s) while reading, first: [lindex $warnings 0]"
     }
+}
+
+# The mode's SDC without its set_driving_cell line, written to path. OpenSTA has no
+# command that removes a driving cell once set, so the line is left out of a copy.
+proc write_undriven_sdc {mode path} {
+    set channel [open constraints/$mode.sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    set dropped [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $dropped] != 1 || [string index [string trimright [lindex $dropped 0]] end] eq "\\"} {
+        error "constraints/$mode.sdc: expected one set_driving_cell command on a line of its own, found [llength $dropped]"
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
 }
 
 # Every endpoint and port must be constrained. Pins held constant, scan inputs that the
