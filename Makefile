@@ -171,7 +171,8 @@ include $(sort $(wildcard mk/*.mk))
 # Sign-off of the routed block in both modes, then the project's own checks, all of them
 # run even when one fails.
 OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
-	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins
+	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins \
+	check-views check-views-fault
 signoff: views
 	signoff run signoff/roslyn_eq.toml -D flow=$(FLOW) --out build/signoff/roslyn_eq
 	$(MAKE) -k own-checks
