@@ -122,10 +122,11 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through global placement in `build/ci` with scan stitching and its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
 | `make gpl`, `make place` | synthesis, scan replacement, floorplan, grid and global placement, then repair, under `build/flow` |
-| `make stitch`, `make tree`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains, clock tree with setup repair, hold repair at the fast corner in both modes, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views` |
+| `make stitch`, `make tree`, `make cts`, `make grt`, `make drt`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains, clock tree with setup repair, hold repair at the fast corner in both modes, global and detailed routing, metal fill, GDS, and the hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode) under `build/views` |
 | `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin |
+| `make check-views`, `make check-views-fault` | each corner's timing model against flat timing of the routed block on the same SPEF, within 30 ps an arc, with the table in `build/views/check_views_CORNER.txt`; the twin hands it a slow model with one setup arc 50 ps late |
 | `make four-state`, `make scan-sim` | the four-state simulation after reset and the scan shift simulation |
 | `make report-placed` | the 20 worst paths of each clock after placement |
 | `make picture` | draws the placed design to `build/flow/placed.png` |
