@@ -1,4 +1,5 @@
-"""Draw the global router's congestion report as a map of overflow per bin."""
+"""Draw the global router's congestion report as a map of overflow per bin, or the detailed
+router's violation report as a map of markers per bin."""
 import argparse
 import re
 import struct
@@ -23,7 +24,9 @@ srcs = ""
 box_pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 with open(args.report) as report:
     for line in report:
-        if "srcs:" in line:
+        if line.startswith("violation type:"):
+            amount = 1
+        elif "srcs:" in line:
             srcs = line
         elif "overflow:" in line:
             amount = int(re.search(r"overflow:(\d+)", line).group(1))
@@ -36,10 +39,10 @@ with open(args.report) as report:
                 unit = parts[1] if parts[0] == "u_engine" and len(parts) > 2 else parts[0] if len(parts) > 1 else "top level"
                 units[unit] += amount
 if edges == 0:
-    raise SystemExit("congestion_map: no congested edge read from " + args.report)
+    raise SystemExit("congestion_map: no congested edge or marker read from " + args.report)
 
 total = sum(map(sum, overflow))
-print(f"congestion_map: {edges} congested edges, total overflow {total}")
+print(f"congestion_map: {edges} boxes read, {total} in all")
 for unit, share in units.most_common(12):
     print(f"  {unit:30s} {share:9d}")
 
