@@ -527,6 +527,28 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r36_to_r41_placement_modes_and_met1.rst
+   * - r42
+     - a252e65, r41's global route, detailed routing to 64 rounds (36bb55d)
+     - detailed route, stopped in round 8
+     - as r41
+     - as r41
+     - as r39
+     - as r41
+     - 21,127 after round 7
+     - not counted
+     - not counted
+     - r42_r43_detailed_route_rounds.rst
+   * - r43
+     - a252e65, r41's routed database resumed to round 9 (scratch script)
+     - detailed route, 9 rounds
+     - -4.16 (extracted, no repair after routing)
+     - -538 (extracted)
+     - as r39
+     - as r41
+     - 17,303 after round 9
+     - not counted
+     - not counted
+     - r42_r43_detailed_route_rounds.rst
 
 RTL freeze
 ==========

@@ -27,10 +27,12 @@ boundaries, the inner parts of the upper pockets soft-blocked, met4 straps
 at 54.28 um, and the outline derived from 42% of the placeable core, a
 listed miss against the specification's 45%. Run r39 is the RTL of commit
 a252e65 with the flow of commit 04856f3. Its global route overflows by 708
-tracks, the least so far, and its detailed route did not converge (110,040
-violations after three rounds). Run r41 routes r39's tree database with the
-global route of commit cbc358e, the flow's present setting, and stands at
-81,230 violations after three rounds. Figures of DRC, LVS and
+tracks, the least so far. Run r41 routes r39's tree database with the
+global route of commit cbc358e, the flow's present setting. Its detailed
+route converges, but slowly: 81,230 violations after three rounds, 21,127
+after seven (run r42, the flow of commit 36bb55d) and 17,303 after nine in
+a resumed route (run r43), whose extracted setup is -4.16 ns before any
+repair after routing. Figures of DRC, LVS and
 sign-off come from runs r10, r10b and r16b on the former bank grid, which
 no longer exists in the flow, and are marked so. Each figure names its
 run. The RTL was frozen at commit 87bbbe9; three changes since then
@@ -57,7 +59,8 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 | constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, 04856f3 |
 | hold after the tree, fast corner alone | met in both modes | +0.048 ns in func and +0.05 ns in shift after 1,159 hold buffers | r39 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
-| detailed routing | clean | does not converge: 152,051, 117,722 and 110,040 violations after three rounds (73,515 met1 shorts), where it was stopped (r39); with met1 at 40% in the global route 163,399, 94,051 and 81,230 (40,307 met1 shorts) on the same tree database (r41) | r39; r41 |
+| detailed routing | clean | converges too slowly to finish: with met1 at 40% in the global route 163,399, 94,051 and 81,230 violations in the first three rounds and 21,127 after round 7 (r42), 17,303 after round 9 (7,280 met1 shorts) in a resumed route (r43), about 13 minutes a round | r42; r43 |
+| setup after routing, ss 1.60 V 100 C, extracted | met | WNS -4.16 ns, TNS -538 ns, 1,571 pins over the slew limit, with the route's violations in place and no repair after routing | scratch session, r43 |
 | antennas | none | not run on the ring; 1,343 nets on the former grid | sign-off, r16b |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passed on the RTL before commit fe5936f; 255 of 52,425 points rested on 20,000 random cycles; not run since | `--only rtl`, r16 |
 | setup and hold, extracted | met | not run on the ring; setup -2.37 ns, hold -2.63 ns in shift on the former grid | sign-off, r10 |
@@ -67,18 +70,20 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- Detailed routing does not converge on the ring. Run r39 (708 tracks of
-  global overflow) went from 152,051 to 117,722 and 110,040 violations in
-  three rounds, as r31 and r35 did; 73,515 of them are met1 shorts between
-  signal nets. The horizontal layers are full: the global route uses met1
-  to 58.9% and met3 to 60.3% against met4's 29.3%, and met1 carries a third
-  of the wire. The shorts lie in the CG solver, the despreader, the
-  correlation unit, the lane array and the sequencer; the lanes route almost
-  clean. With met1 keeping 40% of its tracks in the global route (run r41,
-  commit cbc358e, now the flow's setting) the same database reached 81,230
-  violations after three rounds, with met1 shorts halved but again flat near
-  40,000 between rounds. The cure left lies in the amount of horizontal
-  wiring of those units (the size and structure below).
+- Detailed routing converges on the ring, but too slowly to finish. Runs
+  up to r41 were stopped after three rounds, where the count had nearly
+  stopped falling; the fourth round halves it (run r42), and the flow now
+  runs the router's 64 rounds (commit 36bb55d). From the fifth round each
+  round takes about 13 minutes and removes 10% to 17% of what is left, so a
+  full route would take most of a day. A resumed route stood at 17,303
+  violations after round 9 (run r43). Ten squares of 100 um hold 59% of
+  its markers (`runs/r43_drt_markers.png`): the top edge of the south
+  row's middle bank, where the correlation unit, the lane array's outputs
+  and the nets to the south pins cross; the CG solver's cells in the upper
+  east pocket beside the east pass-through stage; and the east side of the
+  west bank, where the read mux leaves toward the lane array. There the
+  router also runs wires across the macros. More room or another
+  arrangement at these three places is the next step.
 - The global overflow left (708 tracks, run r39) lies beside the west
   bank, where the read mux, the sequencer and the lane array meet, and at
   the middle of the south row's top edge. The register stage at the read
@@ -104,8 +109,12 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 - Electrical repair after routing, the ECO stage, DRC, LVS, IR drop, views
   and the correlation records (`fit-rc`, `check-margins` on a routed run)
   wait for a clean route of the ring.
-- CI: `.ci/run` passed on a fresh clone of 04856f3 with an empty HOME in
-  1,278 s (21 minutes, beside a detailed route on the same machine).
+- CI: `.ci/run` passed on a fresh clone of 36bb55d with an empty HOME in
+  1,226 s (20 minutes, beside a detailed route on the same machine).
+- The timing views were written and checked only on run r41's routed
+  database as a test (`runs/views_check.rst`): the register interface has
+  no arcs in the models, and clock-to-output arcs read up to 84 ps later
+  than flat timing.
 - The SRAM macros have typical-corner timing only; the flow scales them to
   the slow and fast corners by the kit's standard-cell delay ratios (1.709
   and 0.654) on top of the 10% that sign-off asks for, so every figure that
