@@ -109,8 +109,8 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 - Electrical repair after routing, the ECO stage, DRC, LVS, IR drop, views
   and the correlation records (`fit-rc`, `check-margins` on a routed run)
   wait for a clean route of the ring.
-- CI: `.ci/run` passed on a fresh clone of 36bb55d with an empty HOME in
-  1,226 s (20 minutes, beside a detailed route on the same machine).
+- CI: `.ci/run` passed on a fresh clone of ec79f6f with an empty HOME in
+  933 s (16 minutes).
 - The timing views were written and checked only on run r41's routed
   database as a test (`runs/views_check.rst`): the register interface has
   no arcs in the models, and clock-to-output arcs read up to 84 ps later
