@@ -251,7 +251,7 @@ if {$unplaced} {
     fault "$unplaced standard cells are not placed"
 }
 
-# pin channel and pocket blockages
+# pin channel, pocket and corner blockages
 set gaps [lmap gap [ring_gaps $boxes $cx1 $cy1 [expr {$cx2 - $cx1}] [expr {$cy2 - $cy1}] $halo_x] {
     list "pin channel [lindex $gap 0]" [lindex $gap 1]
 }]
@@ -260,6 +260,13 @@ if {$pocket_keepout} {
         lassign $pocket name box
         lappend gaps [list "upper $name pocket" $box]
     }
+}
+foreach {role corner} $turning_corners {
+    lassign [dict get $boxes $role] x1 y1 x2 y2
+    set cx [set [lindex $corner 0]]
+    set cy [set [lindex $corner 1]]
+    lappend gaps [list "corner $role $corner" [list [expr {$cx - $corner_keepout}] [expr {$cy - $corner_keepout}] \
+        [expr {$cx + $corner_keepout}] [expr {$cy + $corner_keepout}]]]
 }
 set blockages [$block getBlockages]
 set matched {}
@@ -280,7 +287,7 @@ foreach gap $gaps {
 }
 foreach blockage $blockages {
     if {$blockage ni $matched} {
-        fault [format "%s placement blockage at %.2f %.2f %.2f %.2f um lies over no pin channel or pocket" \
+        fault [format "%s placement blockage at %.2f %.2f %.2f %.2f um lies over no pin channel, pocket or macro corner" \
             [expr {[$blockage isSoft] ? "soft" : "hard"}] {*}[lmap v [corners [$blockage getBBox]] {um $v}]]
     }
 }

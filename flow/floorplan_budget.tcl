@@ -68,6 +68,14 @@ set pocket_keepout 1
 set pocket_edge_strip 40.0
 set pocket_slice_strip 30.0
 
+# macro corners where the ring's wires turn
+# Nets from the lower west to the south opening turn at the south bank's top east corner,
+# and the read nets of the west bank at its bottom east corner. With cells up to those
+# corners, 20 um squares there held 864 detailed-routing markers (run r45). A soft
+# blockage keeps global placement this far from each.
+set corner_keepout 40.0
+set turning_corners {south {x2 y2} west {x2 y1}}
+
 # global placement density
 # Repair adds about a quarter to the cell area. At a bin density of 0.65 the placer packed
 # the centre, which then reached 75% after repair, and the clock tree stage's legalisation
