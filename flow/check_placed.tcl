@@ -261,13 +261,7 @@ if {$pocket_keepout} {
         lappend gaps [list "upper $name pocket" $box]
     }
 }
-foreach {role corner} $turning_corners {
-    lassign [dict get $boxes $role] x1 y1 x2 y2
-    set cx [set [lindex $corner 0]]
-    set cy [set [lindex $corner 1]]
-    lappend gaps [list "corner $role $corner" [list [expr {$cx - $corner_keepout}] [expr {$cy - $corner_keepout}] \
-        [expr {$cx + $corner_keepout}] [expr {$cy + $corner_keepout}]]]
-}
+lappend gaps {*}[ring_corners $boxes $turning_corners $corner_keepout]
 set blockages [$block getBlockages]
 set matched {}
 foreach gap $gaps {

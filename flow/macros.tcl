@@ -158,13 +158,7 @@ if {$pocket_keepout} {
         lappend blocked [list "upper [lindex $pocket 0] pocket" [lindex $pocket 1]]
     }
 }
-foreach {role corner} $turning_corners {
-    lassign [dict get $boxes $role] x1 y1 x2 y2
-    set cx [set [lindex $corner 0]]
-    set cy [set [lindex $corner 1]]
-    lappend blocked [list "corner $role $corner" [list [expr {$cx - $corner_keepout}] [expr {$cy - $corner_keepout}] \
-        [expr {$cx + $corner_keepout}] [expr {$cy + $corner_keepout}]]]
-}
+lappend blocked {*}[ring_corners $boxes $turning_corners $corner_keepout]
 foreach area $blocked {
     lassign $area name box
     lassign $box x1 y1 x2 y2

@@ -173,3 +173,16 @@ proc ring_pockets {boxes x0 W halo_x halo_y edge_strip slice_strip} {
     }
     return $pockets
 }
+
+# boxes of the soft blockages around the turning corners, as name and box in um
+proc ring_corners {boxes corners keepout} {
+    set blocked {}
+    foreach {role corner} $corners {
+        lassign [dict get $boxes $role] x1 y1 x2 y2
+        set cx [set [lindex $corner 0]]
+        set cy [set [lindex $corner 1]]
+        lappend blocked [list "corner $role $corner" [list [expr {$cx - $keepout}] [expr {$cy - $keepout}] \
+            [expr {$cx + $keepout}] [expr {$cy + $keepout}]]]
+    }
+    return $blocked
+}
