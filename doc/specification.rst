@@ -1071,7 +1071,17 @@ congestion map (run r27). Soft placement blockages therefore cover the
 pockets' inner parts, leaving a 40 um strip at the core edge for the
 pass-through stage and a 30 um strip below the corner bank for its slice.
 In one outline the global overflow fell from 2,851 to 1,081 tracks with the
-pockets blocked (runs r30 and r31).
+pockets blocked (runs r30 and r31). The 40 um strips are blocked as well
+while global placement runs, since the placer otherwise fills them with
+whatever lies nearest (the CG solver's normalizer in run r43); the stages
+and their port buffers are put there after it.
+
+Nets from the lower west to the south opening turn at the top east corner
+of bank 5, and the west bank's read nets at its bottom east corner. A soft
+placement blockage of 80 um by 80 um centred on each of these two corners
+keeps cells 40 um from it, which took the global overflow from 18,857 to
+16,605 tracks (runs r44a and r46). The outline does not count these
+squares, which take about 8,700 um2 (0.4%) of the placeable core.
 
 Outline
 -------
@@ -1123,6 +1133,8 @@ um2 that the outline allows, and its aspect of 1.41 is within 1.4 to 1.6.
      - 332.6 um tall
    * - soft-blocked part of each upper pocket
      - 649.43 x 294.74 um
+   * - soft-blocked square at each of two turning corners
+     - 80 x 80 um
    * - south opening
      - 607.2 um wide
 
