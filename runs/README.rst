@@ -549,6 +549,72 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r42_r43_detailed_route_rounds.rst
+   * - r44
+     - a252e65, r43's routed database resumed again (scratch script)
+     - stopped at once (DRT-1231)
+     - as r43
+     - as r43
+     - as r39
+     - as r41
+     - not routed
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
+   * - r44a
+     - a252e65, pocket edge strips blocked in global placement (962862b)
+     - detailed route, to round 8
+     - -1.76 (placed), -1.58 (tree), -6.03 (global route), -4.52 (extracted, no repair after routing)
+     - -51 (placed), -144 (tree), -1,006 (global route), -170 (extracted)
+     - +0.050 func, +0.050 shift (fast corner alone, after repair)
+     - 18,857 tracks
+     - 17,704 after round 8
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
+   * - r44b
+     - a252e65, r44a with the symbol and AXI pins as fixed loads in global placement
+     - global route
+     - -1.79 (placed), -2.19 (tree), -5.14 (global route)
+     - -336 (placed), -258 (tree), -2,378 (global route)
+     - +0.044 func, +0.050 shift (fast corner alone, after repair)
+     - 29,825 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
+   * - r45
+     - a252e65, r43's routed database resumed after removing the wires around the pins of DRT-1231 (scratch script)
+     - detailed route, 4 more rounds (stopped)
+     - as r43
+     - as r43
+     - as r39
+     - as r41
+     - 16,350 after round 4
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
+   * - r46
+     - a252e65, r44a with soft blockages at two macro corners (329a698)
+     - detailed route, round 3 at this record (run to round 4)
+     - -1.44 (placed), -1.66 (tree), -2.64 (global route)
+     - -202 (placed), -203 (tree), -1,013 (global route)
+     - +0.050 func, +0.050 shift (fast corner alone, after repair)
+     - 16,605 tracks
+     - 39,918 after round 3
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
+   * - r47
+     - a252e65, r46 with a third corner blockage, at the east bank (scratch worktree)
+     - global route; detailed route started
+     - -1.51 (placed), -1.51 (tree), -3.56 (global route)
+     - -137 (placed), -144 (tree), -1,183 (global route)
+     - +0.050 func, +0.050 shift (fast corner alone, after repair)
+     - 16,585 tracks
+     - not yet routed
+     - not counted
+     - not counted
+     - r44_to_r47_strips_corners_and_resumes.rst
 
 RTL freeze
 ==========

@@ -10,13 +10,13 @@ rebuilt signal from a 4,096-chip buffer in order of power. The block,
 chip-buffer banks flush with the core edge and the user-state memory below
 the north edge.
 
-![placed layout](runs/r39_placed.png)
+![placed layout](runs/r46_placed.png)
 
-Placed layout of run r39 on the edge-ring floorplan (macros grey, lanes red,
+Placed layout of run r46 on the edge-ring floorplan (macros grey, lanes red,
 lane array orange, CG solver purple, correlation dark blue, sequencer light
-blue, despreader green, chip buffer yellow, pass-through stages black at the
-west and east edges; the white inner parts of the upper pockets are
-soft-blocked).
+blue, despreader green, register file pink, antenna FIFO brown, chip buffer
+yellow, pass-through stages black at the west and east edges; the white
+upper pockets are soft-blocked).
 
 ## Targets and results
 
@@ -25,13 +25,17 @@ specification: every bank flush with the core edge, 62.1 um pin channels,
 the macro edges that face the logic near the global router's tile
 boundaries, the inner parts of the upper pockets soft-blocked, met4 straps
 at 54.28 um, and the outline derived from 42% of the placeable core, a
-listed miss against the specification's 45%. Run r39 is the RTL of commit
-a252e65 with the flow of commit 04856f3. Its global route overflows by 708
-tracks, the least so far. Run r41 routes r39's tree database with the
-global route of commit cbc358e, the flow's present setting. Its detailed
-route converges, but slowly: 81,230 violations after three rounds, 21,127
-after seven (run r42, the flow of commit 36bb55d) and 17,303 after nine in
-a resumed route (run r43), whose extracted setup is -4.16 ns before any
+listed miss against the specification's 45%. Run r46 is the RTL of commit
+a252e65 with the flow of commit 329a698, the flow's present state: global
+placement keeps out of the pockets' edge strips (commit 962862b) and 40 um
+from the two macro corners where the ring's wires turn. Its global route,
+with met1 at 40% of its tracks (commit cbc358e), overflows by 16,605
+tracks against 18,857 without the corners (run r44a) and 19,406 before
+both (run r41); at 70% of met1 run r39 overflowed by 708. The detailed
+route converges, but slowly: with the pocket strips blocked the violations
+fall from 152,984 in the first round to 17,704 after round 8 (run r44a),
+each round 6% to 11% below the same round without them (run r42), and the
+routed database's extracted setup is -4.52 ns (TNS -170 ns) before any
 repair after routing. Figures of DRC, LVS and
 sign-off come from runs r10, r10b and r16b on the former bank grid, which
 no longer exists in the flow, and are marked so. Each figure names its
@@ -45,22 +49,22 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 | steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, a252e65 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, a252e65 |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | `make function`, a252e65 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 04856f3 |
-| scan chains | 16, shift through every chain | 16 chains, 17,285 flops, shift passes (`make scan-sim`) | CI, 04856f3 (global placement) |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, c7c0e3c |
+| scan chains | 16, shift through every chain | 16 chains, 17,285 flops, shift passes (`make scan-sim`) | CI, c7c0e3c (global placement) |
 | standard cells | about 40,000 placed | 107,796 synthesised, 920,220 um2 after scan replacement | r39 |
-| starting utilization | 45% of the placeable core | 41.8%, a listed miss: every global route at 45% overflowed (19,137 tracks with the present floorplan, r33) | r39 |
-| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r39; r33 |
-| die aspect | 1.4 to 1.6 | 1.413 | r39 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -1.75 ns at the `axi_phase` output, whose budget counts the clock latency before the tree; -0.88 ns on register paths; TNS -133 ns | r39 |
-| core_clk after the clock tree | met | WNS -1.40 ns, TNS -204 ns before hold repair | r39 |
-| global routing | no overflow before detailed routing | 708 tracks, 52.0% of the met1 to met4 tracks used (met1 58.9%, met3 60.3%, met4 29.3%); WNS -2.25 ns, TNS -643 ns there | r39 |
-| utilization by region (`make check-regions`) | every region at most 65% after repair | passes after the tree and hold repair: centre 57.1%, upper pockets 59.9% and 62.1%, lower pockets 57.8% and 51.1%, south opening 53.7% | r39 |
-| floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, 04856f3; r39 |
-| constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, 04856f3 |
-| hold after the tree, fast corner alone | met in both modes | +0.048 ns in func and +0.05 ns in shift after 1,159 hold buffers | r39 |
+| starting utilization | 45% of the placeable core | 41.8%, a listed miss: every global route at 45% overflowed (19,137 tracks with the floorplan of r33) | r39; r46 |
+| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r39 and r46; r33 |
+| die aspect | 1.4 to 1.6 | 1.413 | r39 and r46 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -1.44 ns at the `axi_phase` output, whose budget counts the clock latency before the tree; -1.29 ns on register paths (the CG solver's `sig_im`); TNS -202 ns | r46 |
+| core_clk after the clock tree | met | WNS -1.66 ns, TNS -203 ns before hold repair | r46 |
+| global routing | no overflow before detailed routing | 16,605 tracks with met1 at 40% of its tracks, 64.4% of the tracks used (met1 76.7%, met3 74.8%, met4 38.3%); WNS -2.64 ns, TNS -1,013 ns there; 708 tracks with met1 at 70% | r46; r39 |
+| utilization by region (`make check-regions`) | every region at most 65% after repair | passes after the tree and hold repair: centre 57.5%, upper pockets 45.2% and 47.0%, lower pockets 58.1% and 52.0%, south opening 54.6% | r46 |
+| floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket and corner blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, c7c0e3c; r46 |
+| constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, c7c0e3c |
+| hold after the tree, fast corner alone | met in both modes | +0.05 ns in func and in shift after 1,426 and 7 hold buffers | r46 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
-| detailed routing | clean | converges too slowly to finish: with met1 at 40% in the global route 163,399, 94,051 and 81,230 violations in the first three rounds and 21,127 after round 7 (r42), 17,303 after round 9 (7,280 met1 shorts) in a resumed route (r43), about 13 minutes a round | r42; r43 |
-| setup after routing, ss 1.60 V 100 C, extracted | met | WNS -4.16 ns, TNS -538 ns, 1,571 pins over the slew limit, with the route's violations in place and no repair after routing | scratch session, r43 |
+| detailed routing | clean | converges too slowly to finish: with met1 at 40% in the global route and the pocket strips blocked, 152,984, 85,079 and 75,990 violations in the first three rounds and 17,704 after round 8 (6,587 met1 shorts), 11 to 28 minutes a round on 8 threads; 3,087 markers stay at the south bank's top east corner | r44a |
+| setup after routing, ss 1.60 V 100 C, extracted | met | WNS -4.52 ns (the despreader's `chip_ready`), TNS -170 ns, 1,320 pins over the slew limit and 270 over their capacitance limit, with the route's violations in place and no repair after routing | scratch session, r44a |
 | antennas | none | not run on the ring; 1,343 nets on the former grid | sign-off, r16b |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passed on the RTL before commit fe5936f; 255 of 52,425 points rested on 20,000 random cycles; not run since | `--only rtl`, r16 |
 | setup and hold, extracted | met | not run on the ring; setup -2.37 ns, hold -2.63 ns in shift on the former grid | sign-off, r10 |
@@ -70,35 +74,40 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- Detailed routing converges on the ring, but too slowly to finish. Runs
-  up to r41 were stopped after three rounds, where the count had nearly
-  stopped falling; the fourth round halves it (run r42), and the flow now
-  runs the router's 64 rounds (commit 36bb55d). From the fifth round each
-  round takes about 13 minutes and removes 10% to 17% of what is left, so a
-  full route would take most of a day. A resumed route stood at 17,303
-  violations after round 9 (run r43). Ten squares of 100 um hold 59% of
-  its markers (`runs/r43_drt_markers.png`): the top edge of the south
-  row's middle bank, where the correlation unit, the lane array's outputs
-  and the nets to the south pins cross; the CG solver's cells in the upper
-  east pocket beside the east pass-through stage; and the east side of the
-  west bank, where the read mux leaves toward the lane array. There the
-  router also runs wires across the macros. More room or another
-  arrangement at these three places is the next step.
-- The global overflow left (708 tracks, run r39) lies beside the west
-  bank, where the read mux, the sequencer and the lane array meet, and at
-  the middle of the south row's top edge. The register stage at the read
-  mux's merge point nearest the lanes is made, with a read queue in the
-  sequencer (commits daf74df and a252e65); the lane array's window and
-  select logic is not changed.
+- Detailed routing converges on the ring, but too slowly to finish. The
+  flow runs the router's 64 rounds (commit 36bb55d), which would take most
+  of a day; runs are therefore routed to a set round in scratch copies of
+  `flow/drt.tcl`. With the pockets' edge strips blocked in global
+  placement (commit 962862b) the route stands at 17,704 violations after
+  round 8 (run r44a). Its markers gather at the top east corner of the
+  south row's middle bank (3,087), below the west bank (1,538) and at the
+  bottom west corner of the east bank (873), where the nets turn around
+  the macros and the router also runs wires across them
+  (`runs/r44a_drt_markers.png`). Soft blockages at the first two corners
+  (commit 329a698, run r46) cut the global overflow from 18,857 to 16,605
+  tracks, and after round 3 of its detailed route (39,918 violations, 4%
+  below r44a's) the markers at the south bank's corner are halved (1,284
+  against 2,502). Its later rounds had not ended when these figures were
+  taken; a third corner, at the east bank, is run r47.
+- A routed database can be resumed for more rounds only after the wires
+  around each pin that the router then finds no access to (DRT-1231) are
+  removed (runs r44 and r45). The flow has no such resumable stage yet.
+- The global route overflows by 16,605 tracks with met1 at 40% of its
+  tracks (run r46) and by 708 at 70% (run r39). Moving the despreader and
+  the register file to the south opening, as the specification's floorplan
+  has them, by fixed loads at their pins during global placement made it
+  worse, 29,825 tracks (run r44b).
 - Starting utilization 42% and a die of 5,390,170 um2 are listed misses
   against 45% and 4,900,000 um2 (`signoff/pending`). The aspect goal of at
   least 1.4 bounds how far the outline can grow.
 - Size: the design is 107,796 cells against about 40,000 planned.
-- Timing: at global route WNS is -2.25 ns (r39), led by the CG solver's
-  `b_exp_main` and `sig_im` registers, the lanes' carry-save accumulators
-  (with slews of 4.2 ns on lane 1's nets) and the lane array's window
-  registers. The clock tree's insertion delay is 6.4 to 7.3 ns at the slow
-  corner (r27).
+- Timing: at global route WNS is -2.64 ns (r46), led by the CG solver's
+  `sig_im` and the lane array's window registers. On run r44a's routed
+  database, extracted, the despreader's `chip_ready` (-4.52 ns, through a
+  decision store that the placer put 400 um away from the others) and
+  lane 2's clock gate enable (-3.85 ns) lead; the rest lie within -1.6 ns.
+  The clock tree's insertion delay is 6.4 to 7.3 ns at the slow corner
+  (r27).
 - Stage margins: synthesis maps at 60% of the period. At 90% the CG unit's
   tail, the sequencer's skipped count and the divider missed by up to
   4.33 ns (run r19, before the retiming of commit fe5936f).
