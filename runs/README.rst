@@ -595,12 +595,12 @@ routing. Area is the standard-cell area as placed.
      - r44_to_r47_strips_corners_and_resumes.rst
    * - r46
      - a252e65, r44a with soft blockages at two macro corners (329a698)
-     - detailed route, round 3 at this record (run to round 4)
+     - detailed route, to round 4
      - -1.44 (placed), -1.66 (tree), -2.64 (global route)
      - -202 (placed), -203 (tree), -1,013 (global route)
      - +0.050 func, +0.050 shift (fast corner alone, after repair)
      - 16,605 tracks
-     - 39,918 after round 3
+     - 26,751 after round 4
      - not counted
      - not counted
      - r44_to_r47_strips_corners_and_resumes.rst

@@ -332,8 +332,7 @@ two), and
 pockets 58.1% and 52.0%, south opening 54.6%.
 
 Run r46's detailed route went into a scratch copy of ``flow/drt.tcl`` at 7
-threads, with the rounds ending at round 4. Its first rounds, against
-r44a's:
+threads, with the rounds ending at round 4. Its rounds, against r44a's:
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +352,18 @@ r44a's:
    * - 3
      - 41,481
      - 39,918
+   * - 4
+     - 28,771
+     - 26,751
 
 After round 3 the report holds about as many markers as r44a's (19,776
 against 19,709), but at the south bank's corner 1,284 against 2,502, below
 the west bank 973 against 1,102, and at the east bank's bottom west corner
-465 against 864. The rest of the route had not ended when this record was
-written; its reports are kept in the run's folder.
+465 against 864. After round 4 (118 minutes in all) the same holds: 1,214
+against 2,518 at the south bank's corner, 1,245 against 1,521 below the
+west bank and 587 against 1,195 at the east bank's corner, in 16,163
+markers against 16,104. The routed database after round 4 is kept in the
+run's folder for a resumed route.
 
 Run r47: a third corner
 =======================

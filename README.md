@@ -85,10 +85,10 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
   the macros and the router also runs wires across them
   (`runs/r44a_drt_markers.png`). Soft blockages at the first two corners
   (commit 329a698, run r46) cut the global overflow from 18,857 to 16,605
-  tracks, and after round 3 of its detailed route (39,918 violations, 4%
-  below r44a's) the markers at the south bank's corner are halved (1,284
-  against 2,502). Its later rounds had not ended when these figures were
-  taken; a third corner, at the east bank, is run r47.
+  tracks, and after round 4 of its detailed route (26,751 violations, 7%
+  below r44a's) the markers at the south bank's corner are halved (1,214
+  against 2,518). A third corner, at the east bank, is run r47, whose
+  detailed route had not ended when these figures were taken.
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
   removed (runs r44 and r45). The flow has no such resumable stage yet.
@@ -118,8 +118,8 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 - Electrical repair after routing, the ECO stage, DRC, LVS, IR drop, views
   and the correlation records (`fit-rc`, `check-margins` on a routed run)
   wait for a clean route of the ring.
-- CI: `.ci/run` passed on a fresh clone of ec79f6f with an empty HOME in
-  933 s (16 minutes).
+- CI: `.ci/run` passed on a fresh clone of 1d53284 with an empty HOME in
+  1,370 s (23 minutes, beside two detailed routes).
 - The timing views were written and checked only on run r41's routed
   database as a test (`runs/views_check.rst`): the register interface has
   no arcs in the models, and clock-to-output arcs read up to 84 ps later
