@@ -76,7 +76,7 @@ pdn: pins
 	$(call stage,pdn,flow/pdn.tcl $(COMMON) $(FLOW)/pins.odb,$(FLOW)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 gpl: pdn
-	$(call stage,gpl,flow/gpl.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/gplaced.odb,$(OPENROAD) flow/gpl.tcl)
+	$(call stage,gpl,flow/gpl.tcl flow/ring.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/gplaced.odb,$(OPENROAD) flow/gpl.tcl)
 
 place: gpl
 	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/gplaced.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
