@@ -76,10 +76,10 @@ pdn: pins
 	$(call stage,pdn,flow/pdn.tcl $(COMMON) $(FLOW)/pins.odb,$(FLOW)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 gpl: pdn
-	$(call stage,gpl,flow/gpl.tcl flow/ring.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/gplaced.odb,$(OPENROAD) flow/gpl.tcl)
+	$(call stage,gpl,flow/gpl.tcl flow/padding.tcl flow/ring.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/pdn.odb,$(FLOW)/gplaced.odb,$(OPENROAD) flow/gpl.tcl)
 
 place: gpl
-	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/gplaced.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/padding.tcl flow/layer_rc.tcl flow/floorplan_budget.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/gplaced.odb,$(FLOW)/placed.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 3 $(FLOW)/place_timing.txt
 
 # The chains are stitched by location on the database that PLACED_STAGE names: the
@@ -91,15 +91,15 @@ stitch: $(PLACED_TARGET)
 # The clock tree, its electrical and setup repair in a session of both corners, then hold
 # repair in a session of the fast corner alone.
 tree: stitch
-	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/stitched.odb,$(FLOW)/tree.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/padding.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/stitched.odb,$(FLOW)/tree.odb,$(OPENROAD) flow/cts.tcl)
 	@grep -E "^(wns|tns|worst)" $(FLOW)/cts_timing.txt
 
 cts: tree
-	$(call stage,hold,flow/hold.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc $(FLOW)/tree.odb,$(FLOW)/cts.odb,{ HOLD_MODE=func $(OPENROAD) flow/hold.tcl && HOLD_MODE=shift $(OPENROAD) flow/hold.tcl; })
+	$(call stage,hold,flow/hold.tcl flow/padding.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc $(FLOW)/tree.odb,$(FLOW)/cts.odb,{ HOLD_MODE=func $(OPENROAD) flow/hold.tcl && HOLD_MODE=shift $(OPENROAD) flow/hold.tcl; })
 	@grep -E "^hold: " $(FLOW)/hold.log
 
 grt: cts
-	$(call stage,grt,flow/grt.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,flow/grt.tcl flow/padding.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
 	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
 
 drt: grt
@@ -112,7 +112,7 @@ finish: drt
 # Trial ECO on the routed database: repair on extracted parasitics and an incremental
 # route, written to eco.odb. It is not in the chain: finish still reads routed.odb.
 eco: drt
-	$(call stage,eco,flow/eco.tcl flow/cut_resistance.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/routed.odb,$(FLOW)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/padding.tcl flow/cut_resistance.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/routed.odb,$(FLOW)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
 # The GDS, streamed from the routed DEF with the kit's cell and SRAM layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

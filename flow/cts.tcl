@@ -1,10 +1,12 @@
 source flow/common.tcl
+source flow/padding.tcl
 source flow/corners.tcl
 set_thread_count 3
 set start [clock seconds]
 
 read_repair_libraries
 read_db $flow_dir/stitched.odb
+set_cell_padding
 read_constraints func ss_100C_1v60
 source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4

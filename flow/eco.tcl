@@ -2,6 +2,7 @@
 # antenna diodes, and an incremental route of the nets that changed. It reads routed.odb
 # and writes eco.odb, which the finish stage fills.
 source flow/common.tcl
+source flow/padding.tcl
 source flow/corners.tcl
 source flow/cut_resistance.tcl
 set start [clock seconds]
@@ -243,7 +244,7 @@ if {$resume} {
                 lappend locked $inst
             }
         }
-        set_placement_padding -masters $::tie_master -left 1 -right 1
+        set_cell_padding
         detailed_placement
         foreach inst $locked {
             $inst setPlacementStatus PLACED

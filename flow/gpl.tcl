@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/padding.tcl
 source flow/floorplan_budget.tcl
 source flow/ring.tcl
 set start [clock seconds]
@@ -11,7 +12,7 @@ check_constraints
 source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 restrict_cells
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

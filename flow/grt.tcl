@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/padding.tcl
 source flow/corners.tcl
 source build/tech/antenna.tcl
 set_thread_count 8
@@ -37,7 +38,7 @@ set step [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
 repair_design
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 detailed_placement
 stage_time "electrical repair" $step
 
@@ -56,7 +57,7 @@ set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 set congestion_rounds 8
 file delete -force $flow_dir/grt_congestion.rpt
 set step [clock seconds]

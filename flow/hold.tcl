@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/padding.tcl
 set start [clock seconds]
 
 # Hold repair in a session of the fast corner alone.
@@ -19,7 +20,7 @@ read_constraints $mode ff_n40C_1v95
 source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 restrict_cells
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 set block [ord::get_db_block]
 
 # In the functional mode scan enable is left free, so that the scan hops are repaired under

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/padding.tcl
 source flow/floorplan_budget.tcl
 set start [clock seconds]
 
@@ -8,7 +9,7 @@ read_constraints func ss_100C_1v60
 source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 restrict_cells
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 
 # electrical repair
 # Scan enable reaches all 17,171 scan flops. Its case value in the functional mode hides
