@@ -606,15 +606,48 @@ routing. Area is the standard-cell area as placed.
      - r44_to_r47_strips_corners_and_resumes.rst
    * - r47
      - a252e65, r46 with a third corner blockage, at the east bank (scratch worktree)
-     - global route; detailed route started
+     - global route; detailed route stopped in round 0 at the session's end
      - -1.51 (placed), -1.51 (tree), -3.56 (global route)
      - -137 (placed), -144 (tree), -1,183 (global route)
      - +0.050 func, +0.050 shift (fast corner alone, after repair)
      - 16,585 tracks
-     - not yet routed
+     - not routed
      - not counted
      - not counted
      - r44_to_r47_strips_corners_and_resumes.rst
+   * - r48
+     - a252e65, r46's tree database with global-route adjustments of 0.45, 0.2 and 0.15 on met2 to met4 (scratch worktree)
+     - detailed route, stopped after round 3
+     - -2.58 (global route)
+     - -817 (global route)
+     - as r46
+     - 53,836 tracks (73.6% of the tracks used)
+     - 151,995, 94,507, 84,843 and 55,046 after rounds 0 to 3 (r46: 145,852, 82,116, 75,103, 39,918)
+     - not counted
+     - not counted
+     - r48_to_r53_guides_padding_and_macro_crossings.rst
+   * - r49
+     - a252e65, r48 with one site of padding on the right of every cell in global placement and of cells with 0.6 signal pins per um2 or more in legalization (scratch worktree)
+     - detailed route, stopped after round 2
+     - -1.57 (placed), -1.92 (tree), -2.35 (global route)
+     - -23 (placed), -48 (tree), -770 (global route)
+     - +0.049 func, +0.048 shift (fast corner alone, after 1,142 and 8 hold buffers)
+     - 61,731 tracks
+     - 174,394, 110,607 and 96,335 after rounds 0 to 2
+     - not counted
+     - not counted
+     - r48_to_r53_guides_padding_and_macro_crossings.rst
+   * - r50
+     - a252e65, r44a's routed database after round 8, filled and streamed by commit 23ac50b
+     - full sign-off, both modes
+     - -4.52 (extracted, slow corner); +0.31 typical, +0.90 fast
+     - -169 (extracted)
+     - -0.28 slow, -0.29 typical, -0.27 fast (func and shift)
+     - as r44a
+     - 3,778 shorts, 17,236 router violations; the kit's deck 4,832 markers in 20 rules
+     - 122,530
+     - 1.21
+     - r50_ring_signoff.rst
 
 RTL freeze
 ==========

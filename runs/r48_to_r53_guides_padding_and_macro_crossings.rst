@@ -1,0 +1,130 @@
+=====================================================================
+Runs r48 to r53: guide capacity, pin padding and routes over macros
+=====================================================================
+
+Run r46 (RTL a252e65, the flow of commit 329a698) is the flow's present
+state: detailed routing stood at 26,751 violations after round 4. These
+runs test two ideas against it at the detailed route and then read where
+the global route itself breaks the macros' obstructions.
+
+Run r48: tighter guides on met2 to met4
+=======================================
+
+The flow reserves 60% of met1's tracks in the global route, and 20%, 10%
+and 10% of met2, met3 and met4. Run r41 had shown that a tighter met1
+(40% of its tracks left against 70%) gave the detailed router more room
+and fewer violations, though the global route then reported more
+overflow. Run r48 tightened the other layers as well, to 0.45, 0.2 and
+0.15, on r46's tree database.
+
+The global route used 73.6% of the tracks and overflowed by 53,836
+(r46: 64.4% and 16,605); WNS -2.58 ns there. The detailed route (scratch
+copy of ``flow/drt.tcl``, 7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - r46
+     - r48
+     - r49
+   * - 0
+     - 145,852
+     - 151,995
+     - 174,394
+   * - 1
+     - 82,116
+     - 94,507
+     - 110,607
+   * - 2
+     - 75,103
+     - 84,843
+     - 96,335
+   * - 3
+     - 39,918
+     - 55,046
+     - stopped
+   * - 4
+     - 26,751
+     - stopped
+     - stopped
+
+Each round stood further above r46 (4%, 15%, 13%, 38%), so the run was
+stopped after round 3. Guides narrower than the router needs on met2 to
+met4 push more wires into the same tiles. The flow keeps 0.2, 0.1 and 0.1.
+
+Run r49: padding by pin density
+===============================
+
+On r46's routed database after round 4 the markers were counted in 20 um
+bins against the signal pins of the cells in each bin (filler and taps
+left out). Bins with 50 to 100 pins had 1.07 markers each, bins with 100
+to 150 pins 6.19 and bins with more 35.5. The 1,019 bins with 100 pins or
+more carried 43% of the markers; 72% of their pins belong to the lane
+array and the CG solver, and 56% to the five smallest gates (``nand2_1``,
+``nor2_1``, ``o21ai_0``, ``a21oi_1``, ``o22ai_1``). Their cell density
+(56%) is the same as the rest.
+
+Run r49 padded every cell type with 0.6 signal pins per um2 or more (30
+types) by one site on the right in every legalization, and, since global
+placement takes only one padding for all cells (``-pad_right``; its
+``set_placement_padding`` is read by legalization alone, as the placer's
+unchanged 998,160 um2 of movable area showed), every cell by one site in
+global placement. Placed timing improved (WNS -1.57 ns, TNS -23 ns
+against -1.44 and -202), but the global route overflowed by 61,731
+tracks with r48's adjustments, and the detailed route stood 20% to 35%
+above r46 in each round; it was stopped after round 2. The padding
+spreads the cells and lengthens the wires more than it relieves the pins.
+
+Routes over the macros
+======================
+
+Run r46's global route guides were read against the macros' outlines.
+820 guide boxes of 178 nets lie more than 10 um inside a macro, 559 of
+them on met1 and 229 on met2, where the SRAMs' obstructions cover the
+whole macro but a 0.62 um rim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - guide boxes inside
+     - nets
+     - where
+   * - bank 5 (south row, middle)
+     - 340
+     - 61
+     - north and east edges, up to 50 um deep: the top east corner
+   * - bank 7 (west)
+     - 227
+     - 46
+     - south and east edges: the bottom east corner
+   * - bank 3 (east)
+     - 161
+     - 33
+     - south and west edges: the bottom west corner
+   * - bank 4, bank 6, bank 1
+     - 31, 22, 15
+     - 10, 8, 6
+     - edges facing the core
+   * - user-state memory
+     - 24
+     - 14
+     - straight across, north to south
+
+These are the three corners where the detailed route's markers gather
+(runs r43 to r46), and the user-state memory, where run r50's sign-off
+found 4,924 wires touching the macro's inner met1. The tiles inside a
+macro have no met1 or met2 capacity, so each such guide is overflow that
+the global router kept when it stopped after its eight rounds of rip-up
+and reroute; a detour around a macro's corner runs through tiles that
+are full as well. The detailed router must then follow a guide through
+an obstruction, and cannot finish it legally.
+
+One net shows it plainly. ``engine_mem_write_data[12]`` runs from a cell
+at y 1,483 um below the user-state memory to a cell at y 1,912 um in the
+39 um strip between the memory and the north edge; its guide runs on met2
+straight through the memory at x 1,700 um, and after round 4 the net
+carried 91 markers. 74 cells stand in that strip (20 of the CG solver,
+8 of the tap receiver, 4 of the memory's wrapper), and 56 of their nets
+reach below the memory.
