@@ -36,10 +36,13 @@ route converges, but slowly: with the pocket strips blocked the violations
 fall from 152,984 in the first round to 17,704 after round 8 (run r44a),
 each round 6% to 11% below the same round without them (run r42), and the
 routed database's extracted setup is -4.52 ns (TNS -170 ns) before any
-repair after routing. Figures of DRC, LVS and
-sign-off come from runs r10, r10b and r16b on the former bank grid, which
-no longer exists in the flow, and are marked so. Each figure names its
-run. The RTL was frozen at commit 87bbbe9; three changes since then
+repair after routing. The first full sign-off on the ring (run r50, on
+run r44a's routed database) passes the bench on the netlists,
+equivalence, the netlist against the RTL, crossings, the grid, power
+(172 mW) and static IR drop (0.06%); it fails on the route's violations
+(3,778 shorts, 4,832 DRC markers), antennas, setup, hold, slew and
+capacitance, since no repair runs after routing yet. Each figure names
+its run. The RTL was frozen at commit 87bbbe9; three changes since then
 (commits 8a9b56b, fe5936f, and daf74df with a252e65) have their reasons in
 the runs table. Every miss stands in `signoff/pending` with its figure.
 
@@ -64,13 +67,13 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 | hold after the tree, fast corner alone | met in both modes | +0.05 ns in func and in shift after 1,426 and 7 hold buffers | r46 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
 | detailed routing | clean | converges too slowly to finish: with met1 at 40% in the global route and the pocket strips blocked, 152,984, 85,079 and 75,990 violations in the first three rounds and 17,704 after round 8 (6,587 met1 shorts), 11 to 28 minutes a round on 8 threads; 3,087 markers stay at the south bank's top east corner | r44a |
-| setup after routing, ss 1.60 V 100 C, extracted | met | WNS -4.52 ns (the despreader's `chip_ready`), TNS -170 ns, 1,320 pins over the slew limit and 270 over their capacitance limit, with the route's violations in place and no repair after routing | scratch session, r44a |
-| antennas | none | not run on the ring; 1,343 nets on the former grid | sign-off, r16b |
-| final netlist against the RTL (sign-off's rtl check) | proved or matched | passed on the RTL before commit fe5936f; 255 of 52,425 points rested on 20,000 random cycles; not run since | `--only rtl`, r16 |
-| setup and hold, extracted | met | not run on the ring; setup -2.37 ns, hold -2.63 ns in shift on the former grid | sign-off, r10 |
-| DRC, LVS | clean | not run on the ring; 12 of 15 rule groups and wires over the SRAMs on the former grid | sign-off, r10b |
-| static IR drop | 3% per rail | not run on the ring or on the 54.28 um met4 straps; passed on the former grid as an estimate | sign-off, r10 |
-| full sign-off, both modes | SIGNOFF PASS | not signed off | sign-off, r10b |
+| antennas | none | 1,517 nets, worst ratio 1,304 against 400 (no repair after routing) | sign-off, r50 |
+| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes: 212 of 212 outputs and 17,240 of 17,483 registers proved, 243 of 52,800 points matched over 64 random runs of 20,000 cycles | sign-off, r50 |
+| setup and hold, extracted | met | setup -4.52 ns at the slow corner (385 endpoints; typical +0.31, fast +0.90 ns); hold -0.29 ns on 96 scan-data hops at the typical corner, -0.037 ns on pass-through outputs at the fast corner; no repair after routing | sign-off, r50 |
+| slew, capacitance | within Liberty and the SDC | 1,320 pins over the slew limit and 270 over capacitance at the slow corner | sign-off, r50 |
+| DRC, LVS | clean | 4,832 markers in 20 rules of the kit's deck; the GDS holds every shape, but 3,778 shorts and 12,811 wires touching the SRAMs' inner met1 | sign-off, r50 |
+| static IR drop | 3% per rail | 0.050% on VPWR, 0.059% on VGND (0.94 mV), an estimate on the SRAMs' stated power | sign-off, r50 |
+| full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open | sign-off, r50 |
 
 ## Open items
 
@@ -111,13 +114,21 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 - Stage margins: synthesis maps at 60% of the period. At 90% the CG unit's
   tail, the sequencer's skipped count and the divider missed by up to
   4.33 ns (run r19, before the retiming of commit fe5936f).
-- Hold is repaired at the fast corner alone, in both modes. The global-route
-  stage loads both corners and reports setup only.
+- Hold is repaired at the fast corner alone, in both modes, before routing.
+  The global-route stage loads both corners and reports setup only. On run
+  r44a's routed database sign-off finds hold misses of up to 0.29 ns at
+  every corner on scan-data hops of the CG solver's registers and 0.037 ns
+  on the pass-through outputs at the fast corner (run r50); core_clk's port
+  registers spread 0.63 ns around their mean at the slow corner against
+  0.5.
 - Antennas are repaired on the global routes only when the route leaves no
   overflow, which has not happened yet.
-- Electrical repair after routing, the ECO stage, DRC, LVS, IR drop, views
-  and the correlation records (`fit-rc`, `check-margins` on a routed run)
-  wait for a clean route of the ring.
+- Electrical, setup, hold and antenna repair after routing (the ECO
+  stage), views and the correlation records (`fit-rc`, `check-margins` on
+  a routed run) wait for a clean route of the ring. DRC, LVS and IR drop
+  ran on the ring in run r50's sign-off: the DRC and LVS misses are the
+  route's violations, except 14 npc.2 markers at the left edge of
+  `and2_0` cells, which the flow now pads (commit a42006e, not yet run).
 - CI: `.ci/run` passed on a fresh clone of 1d53284 with an empty HOME in
   1,370 s (23 minutes, beside two detailed routes).
 - The timing views were written and checked only on run r41's routed
