@@ -117,3 +117,22 @@ Apart from the route itself, the misses that an ECO after routing
 repairs are slew, capacitance, hold and antennas. The ``npc.2`` markers
 need the ``and2_0`` cell padded like the tie cell. The setup miss and the
 worst slew share one cause, the placement of decision store 2.
+
+Own correlation checks on the same database
+===========================================
+
+``make fit-rc`` and ``make check-margins`` ran on the same final
+database, with run r44a's placed and tree databases for the margins.
+
+- ``fit-rc``: OpenRCX at the maximum corner over 100,549 routed nets
+  (8.23 m of wire). The flow's layer values lie within 5% of the fit on
+  every layer (met1 R -0.3%, C +1.4%; met2 R -0.1%, C -5.0%; met3 +0.5%,
+  +1.7%; met4 +0.4%, -0.3%). Of the 500 worst setup paths, 174 differ from
+  extraction by more than 5%, worst -31.7% on the despreader's
+  ``chip_ready`` path, whose 5.9 ns slew the estimate does not follow;
+  mean magnitude 5.3%. The check fails.
+- ``check-margins``: synthesis 40% of the period (fails), placement 0%,
+  tree 2%. WNS -1.76 ns placed, -1.47 ns after the tree, -4.52 ns routed;
+  153 endpoints that met the tree's margin fail after routing (run r10:
+  817), most in lanes 2 and 3 and the lanes' clock gates, worst -1.34 ns
+  at lane 3's clock gate. The check fails.

@@ -66,6 +66,8 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 | constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, c7c0e3c |
 | hold after the tree, fast corner alone | met in both modes | +0.05 ns in func and in shift after 1,426 and 7 hold buffers | r46 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -4.33 ns | r19 |
+| endpoints that met the tree's margin and fail after routing (`make check-margins`) | none | 153, worst -1.34 ns (lane clock gates and lanes 2 and 3) | r44a's routed database |
+| layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5%; 174 of 500 paths differ by more than 5%, worst -31.7% | r44a's routed database |
 | detailed routing | clean | converges too slowly to finish: with met1 at 40% in the global route and the pocket strips blocked, 152,984, 85,079 and 75,990 violations in the first three rounds and 17,704 after round 8 (6,587 met1 shorts), 11 to 28 minutes a round on 8 threads; 3,087 markers stay at the south bank's top east corner | r44a |
 | antennas | none | 1,517 nets, worst ratio 1,304 against 400 (no repair after routing) | sign-off, r50 |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes: 212 of 212 outputs and 17,240 of 17,483 registers proved, 243 of 52,800 points matched over 64 random runs of 20,000 cycles | sign-off, r50 |
@@ -124,8 +126,10 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 - Antennas are repaired on the global routes only when the route leaves no
   overflow, which has not happened yet.
 - Electrical, setup, hold and antenna repair after routing (the ECO
-  stage), views and the correlation records (`fit-rc`, `check-margins` on
-  a routed run) wait for a clean route of the ring. DRC, LVS and IR drop
+  stage) and the views wait for a clean route of the ring. `fit-rc` and
+  `check-margins` ran on run r44a's routed database and fail: 174 of the
+  500 worst paths are estimated more than 5% off extraction, and 153
+  endpoints that met the tree's margin fail after routing. DRC, LVS and IR drop
   ran on the ring in run r50's sign-off: the DRC and LVS misses are the
   route's violations, except 14 npc.2 markers at the left edge of
   `and2_0` cells, which the flow now pads (commit a42006e, not yet run).
