@@ -97,10 +97,11 @@ through a core reset. CTRL.pt_enable gates the stages' clock and must stay 1
 for the bus to pass.
 
 The pins are on met3, two tracks (1.36 um) apart in bit order, centred in the
-upper pockets. In runs r18 and r20 bit i of ``pt_in`` and of ``pt_out`` is at
-y = 1,127.78 + 1.36 i um from the lower die edge, so bit 0 is at 1,127.78 um
-and bit 135 at 1,311.38 um. The heights move with the outline until the block
-is routed.
+upper pockets. With the flow of commit a42006e (run r53, the same pin stage as
+runs r46 and r50) bit i of ``pt_in`` and of ``pt_out`` is at
+y = 1,256.98 + 1.36 i um from the lower die edge, so bit 0 is at 1,256.98 um
+and bit 135 at 1,440.58 um. The heights follow the outline, which is not
+final until the block signs off.
 
 Scan
 ====
@@ -135,7 +136,12 @@ The block is analysed for a static IR drop of at most 3% of each rail from its
 met5 pins, 48 mV at the 1.60 V slow corner, with 5 mW counted for each SRAM
 macro. The chip grid's drop up to those pins adds to it, so the chip's share
 of the chip-level limit must be planned with the block's figure, which the
-Roslyn-EQ Specification gives in section Power.
+Roslyn-EQ Specification gives in section Power. On run r44a's routed
+database (sign-off run r50) the block's own static drop, with ideal supplies
+at its 70 met5 pin shapes on each net, is 0.050% on VPWR and 0.059% on VGND
+(0.94 mV), at 172 mW on the bench's workload, 66 mW of it in the macros as
+their views state it; these rest on the SRAMs' typical-only views and are
+estimates.
 
 Boundary
 ========
@@ -148,14 +154,14 @@ Boundary
      - pins
    * - north, met2
      - antenna port (``ant_clk``, ``ant_valid``, ``ant_sos``, ``ant_data``)
-       from x = 703.11 to 734.39 um, over the gap between banks 0 and 1, and
-       tap link (``tap_valid``, ``tap_first``, ``tap_data``, ``tap_ready``)
-       from x = 1,945.11 to 1,976.39 um, over the gap between the user-state
+       from x = 719.67 to 750.95 um, over the gap between banks 0 and 1, and
+       tap link (``tap_data``, ``tap_first``, ``tap_ready``, ``tap_valid``)
+       from x = 2,006.29 to 2,037.57 um, over the gap between the user-state
        memory and bank 2, each 0.92 um apart
    * - south, met2
      - soft symbols, ``core_clk``, both resets, ``test_mode``, ``scan_en``,
-       ``scan_in`` and ``scan_out`` from x = 1,529.27 to 1,593.67 um, and
-       AXI4-Lite and ``axi_phase`` from x = 1,791.93 to 1,889.45 um, both in
+       ``scan_in`` and ``scan_out`` from x = 1,568.37 to 1,632.77 um, and
+       AXI4-Lite and ``axi_phase`` from x = 1,854.95 to 1,952.47 um, both in
        the opening of the south row, 0.92 um apart
    * - west, met3
      - ``pt_in``
@@ -165,8 +171,15 @@ Boundary
 The ports are specified for a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF
 load. The outside delays of the Roslyn-EQ Interface are the
 chip's budget for each path, and they count from the mean clock arrival at the
-block's port registers. The block's outline is 2,679.50 um by 1,776.16 um
-(aspect 1.51) in runs r18 and r20. It follows the synthesised cell area, so
-it changes until the block is routed.
+block's port registers. On run r44a's routed database (sign-off run r50)
+that mean arrival is, at the slow, typical and fast corners, 6.58, 3.55 and
+2.27 ns for ``core_clk``, 2.22, 1.26 and 0.83 ns for ``ant_clk``, and 6.38,
+3.44 and 2.21 ns for ``axi_clk``; ``core_clk``'s port registers spread
+0.63 ns around their mean at the slow corner, over the 0.5 ns allowed, a
+listed miss. The block's outline is 2,760.00 um by 1,952.96 um (aspect
+1.413) from run r39 on, derived from 42% of the placeable core, a listed
+miss against the specification's 45%. Pin positions and the outline are
+those of the flow's pin stage (commit a42006e) and hold until the block
+signs off.
 
 .. pending: final outline and the abstract views (LEF, Liberty), from the routed block
