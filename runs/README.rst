@@ -625,7 +625,7 @@ routing. Area is the standard-cell area as placed.
      - 151,995, 94,507, 84,843 and 55,046 after rounds 0 to 3 (r46: 145,852, 82,116, 75,103, 39,918)
      - not counted
      - not counted
-     - r48_to_r53_guides_padding_and_macro_crossings.rst
+     - r48_to_r54_guides_padding_and_macro_crossings.rst
    * - r49
      - a252e65, r48 with one site of padding on the right of every cell in global placement and of cells with 0.6 signal pins per um2 or more in legalization (scratch worktree)
      - detailed route, stopped after round 2
@@ -636,7 +636,7 @@ routing. Area is the standard-cell area as placed.
      - 174,394, 110,607 and 96,335 after rounds 0 to 2
      - not counted
      - not counted
-     - r48_to_r53_guides_padding_and_macro_crossings.rst
+     - r48_to_r54_guides_padding_and_macro_crossings.rst
    * - r50
      - a252e65, r44a's routed database after round 8, filled and streamed by commit 23ac50b
      - full sign-off, both modes
@@ -648,6 +648,28 @@ routing. Area is the standard-cell area as placed.
      - 122,530
      - 1.21
      - r50_ring_signoff.rst
+   * - r51, r52
+     - a252e65, r46's tree database with 30 and 100 rounds of rip-up and reroute in the global route (scratch worktrees)
+     - global route, stopped in round 19 after an hour
+     - not timed
+     - not timed
+     - as r46
+     - not reported
+     - not routed
+     - not counted
+     - not counted
+     - r48_to_r54_guides_padding_and_macro_crossings.rst
+   * - r54
+     - a252e65, r46's tree database routed globally by CUGR (``-use_cugr``, scratch worktree)
+     - detailed route, stopped in round 0
+     - -11.36 (global route)
+     - -4,936 (global route)
+     - as r46
+     - 96,546 nets over capacity in CUGR's measure
+     - 191,113 at 70% of round 0
+     - not counted
+     - not counted
+     - r48_to_r54_guides_padding_and_macro_crossings.rst
 
 RTL freeze
 ==========

@@ -1,6 +1,6 @@
-=====================================================================
-Runs r48 to r53: guide capacity, pin padding and routes over macros
-=====================================================================
+===================================================================
+Runs r48 to r54: guide capacity, pin padding and routes over macros
+===================================================================
 
 Run r46 (RTL a252e65, the flow of commit 329a698) is the flow's present
 state: detailed routing stood at 26,751 violations after round 4. These
@@ -128,3 +128,29 @@ straight through the memory at x 1,700 um, and after round 4 the net
 carried 91 markers. 74 cells stand in that strip (20 of the CG solver,
 8 of the tap receiver, 4 of the memory's wrapper), and 56 of their nets
 reach below the memory.
+
+Runs r51 and r52: more rounds of rip-up and reroute
+===================================================
+
+If those guides are overflow that the global router keeps when it stops,
+more rounds should move them out. Runs r51 and r52 repeated r46's global
+route with 30 and 100 rounds in place of 8 (``-congestion_iterations``),
+on r46's tree database. The two ran identically; round 19 had not ended
+after an hour on one thread in either, and both were stopped. The
+rounds take longer as the overflow concentrates, so more rounds cannot
+serve the flow at this congestion.
+
+Run r54: the CUGR global router
+===============================
+
+OpenROAD's second global router (``global_route -use_cugr``) is built to
+give guides for the detailed router rather than low overflow. On r46's
+tree database it finished in 22 seconds, reporting 96,546 nets with
+overflow in its own measure. Its guides put 264 boxes inside the macros
+(186 nets) against FastRoute's 820, but the wire grew to 11.93 m against
+11.09 m, and setup at the global route fell to WNS -11.36 ns, TNS
+-4,936 ns (r46: -2.64 ns, -1,013 ns). The flow's stage skips antenna
+repair when the route leaves overflow; it did not see CUGR's overflow and
+repaired 63 nets. The detailed route's first round stood at 191,113
+violations at 70% after 38 minutes (r46's whole first round: 145,852 in
+about 20 minutes), and it was stopped.
