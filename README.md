@@ -80,9 +80,9 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
 ## Open items
 
 - Detailed routing converges on the ring, but too slowly to finish. The
-  flow runs the router's 64 rounds (commit 36bb55d), which would take most
-  of a day; runs are therefore routed to a set round in scratch copies of
-  `flow/drt.tcl`. With the pockets' edge strips blocked in global
+  flow's detailed route stops after round 8 on 8 threads (`flow/drt.tcl`),
+  since the router's 64 rounds would take about 15 hours; the violations
+  left are a listed miss. With the pockets' edge strips blocked in global
   placement (commit 962862b) the route stands at 17,704 violations after
   round 8 (run r44a). Its markers gather at the top east corner of the
   south row's middle bank (3,087), below the west bank (1,538) and at the
