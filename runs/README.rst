@@ -606,15 +606,15 @@ routing. Area is the standard-cell area as placed.
      - r44_to_r47_strips_corners_and_resumes.rst
    * - r47
      - a252e65, r46 with a third corner blockage, at the east bank (scratch worktree)
-     - global route; detailed route stopped in round 0 at the session's end
+     - detailed route, to round 4 (started again from its global route)
      - -1.51 (placed), -1.51 (tree), -3.56 (global route)
      - -137 (placed), -144 (tree), -1,183 (global route)
      - +0.050 func, +0.050 shift (fast corner alone, after repair)
      - 16,585 tracks
-     - not routed
+     - 26,827 after round 4
      - not counted
      - not counted
-     - r44_to_r47_strips_corners_and_resumes.rst
+     - r44_to_r47_strips_corners_and_resumes.rst, r48_to_r54_guides_padding_and_macro_crossings.rst
    * - r48
      - a252e65, r46's tree database with global-route adjustments of 0.45, 0.2 and 0.15 on met2 to met4 (scratch worktree)
      - detailed route, stopped after round 3
@@ -656,6 +656,17 @@ routing. Area is the standard-cell area as placed.
      - as r46
      - not reported
      - not routed
+     - not counted
+     - not counted
+     - r48_to_r54_guides_padding_and_macro_crossings.rst
+   * - r53
+     - a252e65, a42006e (the flow as it stands: r46 with and2_0 padded)
+     - detailed route, to round 4
+     - -1.44 (placed), -1.66 (tree), -2.46 (global route)
+     - -173 (placed), -163 (tree), -1,127 (global route)
+     - +0.050 func, +0.050 shift (fast corner alone, after 1,409 and 7 hold buffers)
+     - 17,329 tracks
+     - 27,056 after round 4
      - not counted
      - not counted
      - r48_to_r54_guides_padding_and_macro_crossings.rst

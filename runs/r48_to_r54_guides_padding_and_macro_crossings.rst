@@ -154,3 +154,66 @@ repair when the route leaves overflow; it did not see CUGR's overflow and
 repaired 63 nets. The detailed route's first round stood at 191,113
 violations at 70% after 38 minutes (r46's whole first round: 145,852 in
 about 20 minutes), and it was stopped.
+
+Run r53: the flow as it stands, and run r47 routed
+==================================================
+
+Run r53 is the flow of commit a42006e (r46's flow with ``and2_0`` padded
+by one site on its left, for the npc.2 markers of run r50) from synthesis,
+with the RTL of commit a252e65: placed WNS -1.44 ns, TNS -173 ns; after
+the tree -1.66 ns, -163 ns; 1,409 and 7 hold buffers; global overflow
+17,329 tracks (r46: 16,605), WNS -2.46 ns at the global route. Run r47
+(r46 with a third corner blockage at the east bank's bottom west corner,
+built in the previous session) had its detailed route started again from
+its global route. Both ran side by side on 7 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - r46
+     - r53
+     - r47
+   * - 0
+     - 145,852
+     - 148,278
+     - 147,245
+   * - 1
+     - 82,116
+     - 82,548
+     - 81,009
+   * - 2
+     - 75,103
+     - 75,007
+     - 72,823
+   * - 3
+     - 39,918
+     - 41,422
+     - 39,885
+   * - 4
+     - 26,751
+     - 27,056
+     - 26,827
+
+Markers of round 4 within 100 um of the three turning corners (south
+bank top east, west bank bottom east, east bank bottom west): r46 1,473,
+671 and 880; r53 1,994, 510 and 1,533; r47 1,440, 881 and 285. The third
+corner blockage clears its own corner, but the markers move elsewhere and
+the total is unchanged; it is not taken into the flow. The padding of
+``and2_0`` changes the route by about 1%. Both routes were left running
+at the session's end; the figures above are those of their round
+reports.
+
+Where this leaves the route
+===========================
+
+Five different attempts in these runs (tighter guides, pin-density
+padding, more rip-up rounds, another global router, a third corner
+blockage) left the route where run r46 had it or made it worse. The
+nets behind the corners belong to units placed away from the pins or
+macros they serve. Of the 61 nets whose guides in r46 run more than 10 um
+inside the south bank, 16 are the despreader's and 16 the register
+file's: both units sit in the lower west pocket, while their pins are in
+the south opening, where the specification's floorplan places them. Of
+the 46 inside the west bank, 27 are the chip buffer's and 13 the register
+file's.

@@ -26,7 +26,9 @@ the macro edges that face the logic near the global router's tile
 boundaries, the inner parts of the upper pockets soft-blocked, met4 straps
 at 54.28 um, and the outline derived from 42% of the placeable core, a
 listed miss against the specification's 45%. Run r46 is the RTL of commit
-a252e65 with the flow of commit 329a698, the flow's present state: global
+a252e65 with the flow of commit 329a698; the present flow differs by the
+padding of `and2_0` and a detailed route that stops after round 8, and
+routes alike to round 4 (run r53). Global
 placement keeps out of the pockets' edge strips (commit 962862b) and 40 um
 from the two macro corners where the ring's wires turn. Its global route,
 with met1 at 40% of its tracks (commit cbc358e), overflows by 16,605
@@ -92,8 +94,17 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
   (commit 329a698, run r46) cut the global overflow from 18,857 to 16,605
   tracks, and after round 4 of its detailed route (26,751 violations, 7%
   below r44a's) the markers at the south bank's corner are halved (1,214
-  against 2,518). A third corner, at the east bank, is run r47, whose
-  detailed route had not ended when these figures were taken.
+  against 2,518). The flow as it stands (commit a42006e, run r53) routes
+  like r46, 27,056 violations after round 4. The global route leaves 820
+  guide boxes of 178 nets more than 10 um inside the macros, mostly at
+  those three corners and across the user-state memory, as overflow that
+  the detailed router cannot resolve. Five attempts at them failed (runs
+  r47 to r54: a third corner blockage, tighter guides on met2 to met4,
+  padding by pin density, more rip-up rounds, the CUGR global router). The
+  nets at the south bank's corner are mostly the despreader's and the
+  register file's, which global placement puts in the lower west pocket
+  although their pins are in the south opening
+  (`runs/r48_to_r54_guides_padding_and_macro_crossings.rst`).
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
   removed (runs r44 and r45). The flow has no such resumable stage yet.
@@ -133,8 +144,10 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
   ran on the ring in run r50's sign-off: the DRC and LVS misses are the
   route's violations, except 14 npc.2 markers at the left edge of
   `and2_0` cells, which the flow now pads (commit a42006e, not yet run).
-- CI: `.ci/run` passed on a fresh clone of 1d53284 with an empty HOME in
-  1,370 s (23 minutes, beside two detailed routes).
+- CI: `.ci/run` passed on a fresh clone of 7554026 with an empty HOME in
+  1,231 s (21 minutes, beside two detailed routes); the commits after it
+  change documents, records and the detailed-route stage, which CI does
+  not run.
 - The timing views were written and checked only on run r41's routed
   database as a test (`runs/views_check.rst`): the register interface has
   no arcs in the models, and clock-to-output arcs read up to 84 ps later
