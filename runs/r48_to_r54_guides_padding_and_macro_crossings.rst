@@ -164,7 +164,8 @@ with the RTL of commit a252e65: placed WNS -1.44 ns, TNS -173 ns; after
 the tree -1.66 ns, -163 ns; 1,409 and 7 hold buffers; global overflow
 17,329 tracks (r46: 16,605), WNS -2.46 ns at the global route. Run r47
 (r46 with a third corner blockage at the east bank's bottom west corner,
-built in the previous session) had its detailed route started again from
+built earlier, whose first detailed route was stopped in round 0) had its
+detailed route started again from
 its global route. Both ran side by side on 7 threads each:
 
 .. list-table::
@@ -200,9 +201,8 @@ bank top east, west bank bottom east, east bank bottom west): r46 1,473,
 671 and 880; r53 1,994, 510 and 1,533; r47 1,440, 881 and 285. The third
 corner blockage clears its own corner, but the markers move elsewhere and
 the total is unchanged; it is not taken into the flow. The padding of
-``and2_0`` changes the route by about 1%. Both routes were left running
-at the session's end; the figures above are those of their round
-reports.
+``and2_0`` changes the route by about 1%. Both routes were stopped after
+round 4's report; the figures above are those of their round reports.
 
 Where this leaves the route
 ===========================
