@@ -144,10 +144,8 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
   ran on the ring in run r50's sign-off: the DRC and LVS misses are the
   route's violations, except 14 npc.2 markers at the left edge of
   `and2_0` cells, which the flow now pads (commit a42006e, not yet run).
-- CI: `.ci/run` passed on a fresh clone of 7554026 with an empty HOME in
-  1,231 s (21 minutes, beside two detailed routes); the commits after it
-  change documents, records and the detailed-route stage, which CI does
-  not run.
+- CI: `.ci/run` passed on a fresh clone of fa14e90 with an empty HOME in
+  1,071 s (18 minutes).
 - The timing views were written and checked only on run r41's routed
   database as a test (`runs/views_check.rst`): the register interface has
   no arcs in the models, and clock-to-output arcs read up to 84 ps later
