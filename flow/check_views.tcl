@@ -141,16 +141,58 @@ unset_timing_derate
 # core_clk and ant_clk have no common period, which every search would repeat
 suppress_message STA 1010
 
+# block pin and edges of each clock
+# A generated clock inside the block takes the pin of the one clock at the inputs of the
+# cell that makes it, each edge matched to that clock's edge at the same time, because
+# the model times the generated clock's registers from that pin through the cell.
 set clock_pin [dict create]
+set clock_edges [dict create]
 foreach clock [all_clocks] {
+    set name [get_name $clock]
     set source [lindex [$clock sources] 0]
-    dict set clock_pin [get_name $clock] [expr {[$source is_top_level_port] ? [get_full_name $source] : ""}]
+    dict set clock_pin $name ""
+    if {[$source is_top_level_port]} {
+        dict set clock_pin $name [get_full_name $source]
+        dict set clock_edges $name {rise rise fall fall}
+        continue
+    }
+    if {![$clock is_generated]} {
+        continue
+    }
+    set masters [dict create]
+    foreach pin [get_pins -of_objects [$source instance] -filter "direction == input"] {
+        foreach master [get_property $pin clocks] {
+            dict set masters [get_name $master] $master
+        }
+    }
+    if {[dict size $masters] != 1} {
+        continue
+    }
+    set master [lindex [dict values $masters] 0]
+    set master_source [lindex [$master sources] 0]
+    if {![$master_source is_top_level_port]} {
+        continue
+    }
+    set edges [dict create]
+    foreach edge {rise fall} {
+        set time [expr {fmod([$clock time $edge], [$master period])}]
+        foreach master_edge {rise fall} {
+            if {abs($time - [$master time $master_edge]) < 1e-12} {
+                dict set edges $edge $master_edge
+            }
+        }
+    }
+    if {[dict size $edges] == 2} {
+        dict set clock_pin $name [get_full_name $master_source]
+        dict set clock_edges $name $edges
+    }
 }
 
 # ports to registers, the worst margin of each input edge over the endpoints
 # A setup margin is the data delay from the port less the capture clock's latency plus the
 # setup time; a hold margin is the latency less the data delay plus the hold time.
 set flat [dict create]
+set timed_by [dict create]
 set unmodelled [dict create]
 foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -176,14 +218,15 @@ foreach port [all_inputs] {
             }
             set capture [$end target_clk_edge]
             set clock [get_name [$capture clock]]
-            set key [list $check $name [dict get $clock_pin $clock] [$capture transition] $edge]
             if {[dict get $clock_pin $clock] eq ""} {
                 dict set unmodelled $clock $name 1
                 continue
             }
-            lset key 3 [dict get {^ rise v fall} [lindex $key 3]]
+            set capture_edge [dict get $clock_edges $clock [dict get {^ rise v fall} [$capture transition]]]
+            set key [list $check $name [dict get $clock_pin $clock] $capture_edge $edge]
             if {![dict exists $flat $key] || $value > [dict get $flat $key]} {
                 dict set flat $key $value
+                dict set timed_by $key $clock
             }
         }
     }
@@ -209,9 +252,10 @@ foreach port [all_outputs] {
                 }
                 set launch [dict get {^ rise v fall} $mark]
                 set value [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $launch])}]
-                set key [list delay $name [dict get $clock_pin $clock] $launch $edge]
+                set key [list delay $name [dict get $clock_pin $clock] [dict get $clock_edges $clock $launch] $edge]
                 if {![dict exists $flat $key] || $value > [dict get $flat $key]} {
                     dict set flat $key $value
+                    dict set timed_by $key $clock
                 }
             }
             $paths finish
@@ -241,7 +285,7 @@ dict for {key value} $flat {
     if {abs($difference) > abs([lindex $worst 0]) || [lindex $worst 1] eq ""} {
         set worst [list $difference $key]
     }
-    dict lappend summary [expr {$check eq "delay" ? "clock to output" : $check}] $difference
+    dict lappend summary "[expr {$check eq "delay" ? "clock to output" : $check}] [dict get $timed_by $key]" $difference
     if {abs($difference) > $limit} {
         lappend faults [list [expr {abs($difference)}] [format "FAIL %s %s %s %s %s: model %.3f ns, flat %.3f ns, differs by %+.3f ns" \
             {*}$key $model_value $value $difference]]
@@ -266,15 +310,16 @@ dict for {key value} $arcs {
 
 # report
 set lines [list "model $model" "flat $database with $spef at $corner, derates off, ports undriven" \
-    "limit $limit ns on every compared arc" "" [format "%-16s %6s %10s %10s" arcs count "worst ns" "mean ns"]]
-dict for {kind differences} $summary {
+    "limit $limit ns on every compared arc" "" [format "%-25s %6s %10s %10s" arcs count "worst ns" "mean ns"]]
+foreach kind [lsort [dict keys $summary]] {
+    set differences [dict get $summary $kind]
     set extreme 0.0
     foreach difference $differences {
         if {abs($difference) > abs($extreme)} {
             set extreme $difference
         }
     }
-    lappend lines [format "%-16s %6d %+10.3f %+10.3f" $kind [llength $differences] $extreme \
+    lappend lines [format "%-25s %6d %+10.3f %+10.3f" $kind [llength $differences] $extreme \
         [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]]
 }
 lappend lines ""
