@@ -182,4 +182,27 @@ miss against the specification's 45%. Pin positions and the outline are
 those of the flow's pin stage (commit a42006e) and hold until the block
 signs off.
 
+Timing views
+============
+
+Each corner's Liberty model holds the block's port timing against its clock
+pins, with the clock tree inside the arcs. Time it with propagated clocks. With
+an ideal clock OpenSTA takes the model's clock tree path out of the
+clock-to-output arcs, which then read 5.9 ns early at the slow corner on run
+r44a's routed database.
+
+The register interface has its arcs against ``core_clk``. They run through the
+``axi_clk`` gate and the register clock's tree, so they carry the same clock
+latency as the block's own timing on ``axi_clk``. They cannot tell that the
+interface registers take only every other ``core_clk`` edge. The chip's
+constraints therefore give the paths between its AXI master and the ``axi_``
+ports two core cycles for setup and keep their hold check at the launch edge
+(``set_multicycle_path -setup 2`` and ``-hold 1``), as the Clocks section
+above asks. ``axi_phase`` is an ordinary one-cycle output on ``core_clk``.
+
+An output arc's table is indexed by the total capacitance on the block's
+driver. The model pin's capacitance is the block's own net from that driver to
+the pin, which a timer adds to the chip's load. The models carry no derates
+and no clock uncertainty.
+
 .. pending: final outline and the abstract views (LEF, Liberty), from the routed block
