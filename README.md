@@ -146,10 +146,11 @@ the runs table. Every miss stands in `signoff/pending` with its figure.
   `and2_0` cells, which the flow now pads (commit a42006e, not yet run).
 - CI: `.ci/run` passed on a fresh clone of fa14e90 with an empty HOME in
   1,071 s (18 minutes).
-- The timing views were written and checked only on run r41's routed
-  database as a test (`runs/views_check.rst`): the register interface has
-  no arcs in the models, and clock-to-output arcs read up to 84 ps later
-  than flat timing.
+- The timing views were written and checked on run r44a's routed and
+  filled database as a test (`runs/views_check.rst`): every arc of the
+  three corners' models, the register interface's included, lies within
+  2 ps of flat timing. The models carry the register interface against
+  `core_clk` with two-cycle paths, which `doc/integration.rst` describes.
 - The SRAM macros have typical-corner timing only; the flow scales them to
   the slow and fast corners by the kit's standard-cell delay ratios (1.709
   and 0.654) on top of the 10% that sign-off asks for, so every figure that
