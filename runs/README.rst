@@ -681,6 +681,17 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r48_to_r54_guides_padding_and_macro_crossings.rst
+   * - r56
+     - a252e65, 1a3201b with the south opening moved west of bank 5 (scratch worktree, not kept)
+     - global route
+     - -0.66 (placed), -1.13 (tree), -4.17 (global route)
+     - -78 (placed), -159 (tree), -1,853 (global route)
+     - +0.047 func, +0.050 shift (fast corner alone, after 1,792 and 11 hold buffers)
+     - 20,749 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r56_south_opening_west.rst
 
 RTL freeze
 ==========
