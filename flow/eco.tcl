@@ -86,12 +86,13 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 # one routing session on the repaired database: the route, decap and fill, and eco.odb
 if {[info exists ::env(ECO_ROUTE)]} {
-    set_thread_count 8
+    set_thread_count 7
     read_db $flow_dir/eco_unrouted.odb
     set block [ord::get_db_block]
     set_routing_layers -signal met1-met4 -clock met3-met4
+    set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 8}]
     set step [clock seconds]
-    detailed_route -output_drc $flow_dir/eco_violations.rpt -droute_end_iter 8 -verbose 1
+    detailed_route -output_drc $flow_dir/eco_violations.rpt -droute_end_iter $iterations -verbose 1
     stage_time "detailed route" $step
     puts "eco: [detailed_route_num_drvs] violations after detailed routing"
     check_antennas -report_file $flow_dir/eco_antennas.rpt
