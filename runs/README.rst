@@ -692,6 +692,17 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r56_south_opening_west.rst
+   * - r57
+     - a252e65, r44a's routed database repaired by the ECO of commit 0fc708f (scratch worktree)
+     - ECO repair; its route stopped in round 0
+     - -4.52 before, -2.02 after repair (extracted before, estimated after)
+     - -170 before, -102 after
+     - -0.29 before, +0.020 after, every corner and both modes
+     - as r44a
+     - route stopped by DRT-1231 in round 0, four tries
+     - 387 hold buffers, 37 repair buffers, 5,203 diodes added
+     - not counted
+     - r57_eco_on_routed_ring.rst
 
 RTL freeze
 ==========
