@@ -169,13 +169,15 @@ ci: function
 include $(sort $(wildcard mk/*.mk))
 
 # Sign-off of the routed block in both modes, then the project's own checks, all of them
-# run even when one fails.
+# run even when sign-off or one of them fails; the target then fails.
 OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
 	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins \
 	check-views check-views-fault
 signoff: views
-	signoff run signoff/roslyn_eq.toml -D flow=$(FLOW) --out build/signoff/roslyn_eq
-	$(MAKE) -k own-checks
+	status=0; \
+	signoff run signoff/roslyn_eq.toml -D flow=$(FLOW) --out build/signoff/roslyn_eq || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
