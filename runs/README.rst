@@ -703,6 +703,17 @@ routing. Area is the standard-cell area as placed.
      - 387 hold buffers, 37 repair buffers, 5,203 diodes added
      - not counted
      - r57_eco_on_routed_ring.rst
+   * - r55
+     - a252e65, 1a3201b (``make signoff`` from a clean checkout; fill, GDS, views and sign-off at dd8406c, own checks at 83179cc, earlier stages unchanged by hash)
+     - full sign-off, both modes, and the own checks
+     - -1.44 (placed), -1.66 (tree), -2.46 (global route), -2.09 (extracted, slow corner); +0.42 typical, +0.96 fast
+     - -173 (placed), -163 (tree), -1,127 (global route), -234 (extracted)
+     - +0.050 func and shift before routing; -0.21 slow, -0.13 typical and fast after routing
+     - 17,329 tracks
+     - 14,123 after round 8; sign-off 13,618 router violations, 2,593 shorts; the kit's deck 4,426 markers in 16 rules
+     - 122,094
+     - 1.20
+     - r55_clean_checkout_signoff.rst
 
 RTL freeze
 ==========
