@@ -214,11 +214,11 @@ built yet is named as such.
      - Tie nets routed in a pin margin of 15 um from tie cells in the
        nearest rows.
      - ``make check-placed`` (every port 1 input on a tie net), seen to
-       fail on an open ``csb1``. Sign-off run r50 on run r44a's routed
-       database: LVS compares 330,652 instances and 123,859 nets with no
-       open and no port fault, and fails on 253 shorts and 12,811 wires
-       touching the SRAMs' inner met1, on a route that still has 17,236
-       violations; the ring does not route clean yet.
+       fail on an open ``csb1``. Sign-off of run r55: LVS compares 331,344
+       instances and 123,423 nets with no open and no port fault, and fails
+       on 290 shorts and 9,585 wires touching the SRAMs' inner met1, on a
+       route that still has 13,618 violations; the ring does not route
+       clean yet.
    * - F5
      - Met4 is vertical, so the west-to-east bus cannot use it. 136 bits on
        met3 plus the north-west slice's nets use 63% of the upper pocket's

@@ -97,8 +97,8 @@ through a core reset. CTRL.pt_enable gates the stages' clock and must stay 1
 for the bus to pass.
 
 The pins are on met3, two tracks (1.36 um) apart in bit order, centred in the
-upper pockets. With the flow of commit a42006e (run r53, the same pin stage as
-runs r46 and r50) bit i of ``pt_in`` and of ``pt_out`` is at
+upper pockets. With the flow of commit a42006e (runs r53 and r55, the same
+pin stage as run r46) bit i of ``pt_in`` and of ``pt_out`` is at
 y = 1,256.98 + 1.36 i um from the lower die edge, so bit 0 is at 1,256.98 um
 and bit 135 at 1,440.58 um. The heights follow the outline, which is not
 final until the block signs off.
@@ -136,10 +136,10 @@ The block is analysed for a static IR drop of at most 3% of each rail from its
 met5 pins, 48 mV at the 1.60 V slow corner, with 5 mW counted for each SRAM
 macro. The chip grid's drop up to those pins adds to it, so the chip's share
 of the chip-level limit must be planned with the block's figure, which the
-Roslyn-EQ Specification gives in section Power. On run r44a's routed
-database (sign-off run r50) the block's own static drop, with ideal supplies
-at its 70 met5 pin shapes on each net, is 0.050% on VPWR and 0.059% on VGND
-(0.94 mV), at 172 mW on the bench's workload, 66 mW of it in the macros as
+Roslyn-EQ Specification gives in section Power. On the routed database of
+run r55 the block's own static drop, with ideal supplies at its 70 met5 pin
+shapes on each net, is 0.050% on VPWR (0.79 mV) and 0.057% on VGND
+(0.91 mV), at 172 mW on the bench's workload, 66 mW of it in the macros as
 their views state it; these rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -171,13 +171,13 @@ Boundary
 The ports are specified for a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF
 load. The outside delays of the Roslyn-EQ Interface are the
 chip's budget for each path, and they count from the mean clock arrival at the
-block's port registers. On run r44a's routed database (sign-off run r50)
-that mean arrival is, at the slow, typical and fast corners, 6.58, 3.55 and
-2.27 ns for ``core_clk``, 2.22, 1.26 and 0.83 ns for ``ant_clk``, and 6.38,
-3.44 and 2.21 ns for ``axi_clk``; ``core_clk``'s port registers spread
-0.63 ns around their mean at the slow corner, over the 0.5 ns allowed, a
-listed miss. The block's outline is 2,760.00 um by 1,952.96 um (aspect
-1.413) from run r39 on, derived from 42% of the placeable core, a listed
+block's port registers. On the routed database of run r55 that mean arrival
+is, at the slow, typical and fast corners, 6.19, 3.34 and 2.13 ns for
+``core_clk``, 2.06, 1.16 and 0.78 ns for ``ant_clk``, and 6.00, 3.23 and
+2.06 ns for ``axi_clk``; ``core_clk``'s port registers spread 0.507 ns
+around their mean at the slow corner, over the 0.5 ns allowed, a listed
+miss. The block's outline is 2,760.00 um by 1,952.96 um (aspect 1.413) from
+run r39 on, derived from 42% of the placeable core, a listed
 miss against the specification's 45%. Pin positions and the outline are
 those of the flow's pin stage (commit a42006e) and hold until the block
 signs off.

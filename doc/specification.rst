@@ -1107,20 +1107,20 @@ the global route overflowed by 1,081 tracks (run r31), and 42% leaves room
 for the cell area to grow. The die of 5,390,170 um2 is over the 4,900,000
 um2 that the outline allows, and its aspect of 1.41 is within 1.4 to 1.6.
 
-.. list-table:: Outline, run r34
+.. list-table:: Outline, run r55
    :header-rows: 1
    :widths: 44 56
 
    * - item
      - size
    * - standard cells after scan replacement
-     - 918,756 um2
+     - 920,220 um2
    * - core width, 3 x 683.1 + 479.78 + 3 x 62.1 um on whole 6.9 um tiles
      - 2,718.60 um
    * - macros, keep-outs, pin channels and blocked pockets
      - 3,003,666 um2
-   * - placeable core, about 918,756 / 0.42
-     - 2,202,127 um2 (starting utilization 41.7%)
+   * - placeable core, about 920,220 / 0.42
+     - 2,202,127 um2 (starting utilization 41.8%)
    * - core height on whole rows, with the rows for the routing tiles
      - 1,914.88 um (core aspect 1.42)
    * - pin margin
@@ -1270,74 +1270,101 @@ The pass-through bus alone needs 136 met3 tracks at 0.68 um, which take
 92.5 um of the upper channel's width, or 115.6 um when 80% of the tracks are
 usable.
 
-The design as synthesised is far above this budget. Run r01 synthesised it
-with N_LANES = 6 to 109,096 cells (0.80 mm2 of standard cells, 16,130
-flip-flops and 96 clock gates), against about 39,000 cells of logic and
-40,000 as placed in the plan.
+The design as synthesised is far above this budget. Run r55 synthesised it
+with N_LANES = 6 to 107,796 cells (812,016 um2 of standard cells, 920,220 um2
+after scan replacement, 17,285 flip-flops and 95 clock gates), against about
+39,000 cells of logic and 40,000 as placed in the plan.
 
-.. list-table:: Cells per unit, run r01
+.. list-table:: Cells per unit, run r55
    :header-rows: 1
 
    * - unit
      - cells
      - plan
    * - lanes (6)
-     - 26,904 (4,484 each)
+     - 26,748 (4,458 each)
      - 15,600 (2,600 each)
    * - lane array without the lanes
-     - 14,281
+     - 14,345
      - 3,000
    * - CG solver
-     - 27,791
+     - 28,434
      - 4,000
    * - correlation
-     - 6,406
+     - 6,375
      - 2,000
    * - sequencer
-     - 6,146
+     - 6,243
      - 1,500
    * - despreader
-     - 13,906
+     - 14,448
      - 5,000
    * - tap receiver
-     - 4,898
+     - 2,419
      - 300
    * - chip buffer
-     - 4,875
+     - 4,879
      - 3,500
    * - registers, FIFO, pass-through, wrappers
-     - 3,889
+     - 3,905
      - 4,200
    * - total
-     - 109,096
+     - 107,796
      - about 39,000
 
 A lane is 4% of the total, so the lane count cannot bring the block near the
 budget, and four lanes would still give about 100,000 cells. The excess lies
-in the CG solver, the lane array's windows and selects, the despreader and
-the tap receiver. The outline that follows from these cells at 45% is the
-one of the table in Floorplan.
+in the CG solver, the lane array's windows and selects and the despreader.
+The outline that follows from these cells is the one of the table in
+Floorplan.
 
-.. list-table:: Regions, run r01
+Utilization by region is measured after the clock tree and hold repair,
+against a limit of 65% in every region. The channels and the blocked parts
+of the pockets are not placeable, and the 18,534 um2 of cells that stand in
+them (pass-through stages, port buffers and tree buffers) are not counted.
+
+.. list-table:: Regions, run r55, after the clock tree and hold repair
    :header-rows: 1
-   :widths: 30 20 50
 
    * - region
-     - free area
+     - placeable area
      - cells
+     - utilization
+   * - centre
+     - 1,432,649 um2
+     - 823,489 um2
+     - 57.5%
+   * - west upper pocket
+     - 32,307 um2
+     - 14,583 um2
+     - 45.1%
+   * - west lower pocket
+     - 217,853 um2
+     - 126,534 um2
+     - 58.1%
+   * - east upper pocket
+     - 32,307 um2
+     - 14,993 um2
+     - 46.4%
+   * - east lower pocket
+     - 217,853 um2
+     - 113,276 um2
+     - 52.0%
+   * - south opening
+     - 247,815 um2
+     - 135,192 um2
+     - 54.6%
+   * - north channel
+     - 16,742 um2
+     - 2,016 um2
+     - 12.0%
    * - core
-     - 2,002,276 um2
-     - 902,083 um2 after scan replacement, 45.1% at the floorplan, and
-       59.6% placed with taps and repair buffers (121,076 cells)
-   * - centre beside the user-state memory
-     - 837,998 um2
-     - 619,656 um2 of lanes, lane array, correlation, CG solver and
-       sequencer, 134% of what the centre holds at 55%, so the lane array
-       spills into the horizontal channels
+     - 2,197,525 um2
+     - 1,248,616 um2
+     - 56.8%
 
-The outline that the flow uses follows from these cells at 45% of the
-placeable core (see Outline). A bank grid on a 25% outline was routed in
-runs r09 to r16b and did not close.
+A bank grid on a 25% outline was routed in runs r09 to r16b and did not
+close.
 
 Cycle budget
 ------------
