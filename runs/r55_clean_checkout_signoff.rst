@@ -229,6 +229,96 @@ slow corner with extracted parasitics, where sign-off reads a mean of
 was written for the tree database, and its reading of a routed one was not
 traced; it is not counted as a result.
 
+Correlation
+===========
+
+``make fit-rc`` extracted the final database with OpenRCX at the slow
+corner's maximum rules and fitted each layer's resistance and capacitance
+per micron over 102,970 routed nets of 5 um or more (8,151 mm of wire),
+against the values that the flow uses (``flow/layer_rc.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - share of wire
+     - fitted R (ohm/um)
+     - flow's R, deviation
+     - fitted C (pF/um)
+     - flow's C, deviation
+   * - met1
+     - 24.7%
+     - 1.6898e-03
+     - 1.6830e-03, -0.4%
+     - 1.9922e-04
+     - 2.0066e-04, +0.7%
+   * - met2
+     - 33.0%
+     - 1.6729e-03
+     - 1.6722e-03, -0.0%
+     - 2.0053e-04
+     - 1.9053e-04, -5.0%
+   * - met3
+     - 30.9%
+     - 2.3014e-04
+     - 2.3127e-04, +0.5%
+     - 2.4586e-04
+     - 2.4944e-04, +1.5%
+   * - met4
+     - 11.4%
+     - 2.2992e-04
+     - 2.3036e-04, +0.2%
+     - 2.0978e-04
+     - 2.0975e-04, -0.0%
+
+The 500 worst setup paths, estimated with the flow's values against
+extraction, differ by -3.3% on average and 4.6% in magnitude; 144 differ by
+more than 5%, the worst by -36.5% at ``u_pt_stage0/q[52]_reg/D``. The
+worst extracted slack is -2.094 ns, as sign-off reads it.
+
+``make check-margins`` gives the stage margins and the endpoints lost
+between the tree and the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - endpoints
+     - WNS (ns)
+     - TNS (ns)
+     - failing
+   * - synthesis
+     - 5.000 ns, 40% (ABC target 7.5 ns), FAIL
+     -
+     -
+     -
+     -
+   * - placement
+     - 0.000 ns, 0%
+     - 20,486
+     - -1.441
+     - -173.00
+     - 516
+   * - tree
+     - 0.250 ns, 2%
+     - 37,789
+     - -1.583
+     - -162.84
+     - 376
+   * - route
+     -
+     - 37,789
+     - -2.094
+     - -233.89
+     - 617
+
+Of the 37,789 endpoints compared, the mean slack changes by -0.006 ns from
+the tree to the route, and 128 that met the tree's margin fail after
+routing, led by the despreader's ``channel_gain[0][2]`` (1.98 ns at the
+tree, -2.09 ns routed) and the operand registers and clock gates of lanes 2
+to 5 (-0.6 to -1.3 ns).
+
 The refitted layer table (``build/rcfit/layer_rc.tcl``) moves no layer by
 more than 0.7% against ``flow/layer_rc.tcl`` except met2 capacitance
 (-5.0%); it was not written back, so that the run stays what a clean

@@ -127,7 +127,12 @@ with a252e65) have their reasons in the runs table. Every miss stands in
   endpoints that met the tree's margin fail after routing (worst -2.09 ns).
   DRC and LVS misses are the route's violations, and ten npc.2 markers
   that remain with `and2_0` padded have not been traced.
-- Release 1.0 is not tagged: the ECO is not yet part of `make signoff`.
+- Release 1.0 (tag `v1.0`) hands over the block as run r55 built it, from
+  the best routed database: not signed off, with every miss in
+  `signoff/pending` and the figures above. The ECO is not part of
+  `make signoff`, because its route cannot run on the unfinished route
+  (run r57). `signoff run --release` was not run, since its bars allow no
+  open item.
 - CI: `.ci/run` passed on a fresh clone of fa14e90 with an empty HOME in
   1,071 s (18 minutes).
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
