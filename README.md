@@ -25,8 +25,9 @@ checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
 views and sign-off at commit dd8406c and its own checks at 83179cc, with
 every stage before them unchanged by its input hash
 (`runs/r55_clean_checkout_signoff.rst`). It rebuilds the block to GDS in
-four hours. The floorplan is the edge ring of the specification: every
-bank flush with the core edge, 62.1 um pin channels, the macro edges that
+about three hours and a quarter, and to the end of sign-off in four. The
+floorplan is the edge ring of the specification: every bank flush with the
+core edge, 62.1 um pin channels, the macro edges that
 face the logic near the global router's tile boundaries, the inner parts
 of the upper pockets and two turning corners soft-blocked, met4 straps at
 54.28 um, and the outline derived from 42% of the placeable core, a listed
@@ -133,8 +134,9 @@ with a252e65) have their reasons in the runs table. Every miss stands in
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of fa14e90 with an empty HOME in
-  1,071 s (18 minutes).
+- CI: `.ci/run` passed on a fresh clone of b7ca211 with an empty HOME in
+  1,194 s (20 minutes); the commits after it change only the README and a
+  run record.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
