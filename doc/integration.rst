@@ -205,4 +205,32 @@ driver. The model pin's capacitance is the block's own net from that driver to
 the pin, which a timer adds to the chip's load. The models carry no derates
 and no clock uncertainty.
 
-.. pending: final outline and the abstract views (LEF, Liberty), from the routed block
+``make views`` writes the hand-off views under ``build/views``, each corner's
+in an OpenROAD session of its own. ``make signoff`` calls it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``roslyn_eq.gds``
+     - the routed and filled block with the cells' and SRAMs' layouts
+   * - ``roslyn_eq.lef``
+     - abstract: pins on their edges, ``VPWR`` and ``VGND`` on met5,
+       obstructions on met1 to met4
+   * - ``roslyn_eq.v``
+     - gate-level netlist
+   * - ``roslyn_eq_func.sdc``, ``roslyn_eq_shift.sdc``
+     - the block's constraints for each mode
+   * - ``roslyn_eq_ss_100C_1v60.lib``, ``roslyn_eq_tt_025C_1v80.lib``,
+       ``roslyn_eq_ff_n40C_1v95.lib``
+     - timing models
+   * - ``roslyn_eq_ss_100C_1v60.spef``, ``roslyn_eq_tt_025C_1v80.spef``,
+       ``roslyn_eq_ff_n40C_1v95.spef``
+     - parasitics at each corner's extraction rules
+
+On the views of run r55 every arc of the three models lies within 30 ps of
+flat timing of the routed block (worst -0.027 ns at the slow corner). The
+block is not signed off: its routed database still has the misses that the
+README lists.
