@@ -9,9 +9,9 @@ violations, which do not change what the check compares. The figures below
 say how well the views follow the block's own timing, not how the block meets
 timing. Every figure in this record comes from run r44a's database.
 
-The same check then ran on the final database of run r55, through ``make
-views``, ``make check-views`` and ``make check-views-fault`` in ``make
-signoff``: 1,502 arcs a corner, worst -0.027, -0.022 and -0.017 ns at the
+The same check then ran on the final database of run r55: ``make signoff``
+wrote the views, and ``make check-views`` and ``make check-views-fault`` ran
+among the own checks after it: 1,502 arcs a corner, worst -0.027, -0.022 and -0.017 ns at the
 slow, typical and fast corners (``scan_out[12]``), no arc over 30 ps, and both
 late arcs of the fault twin rejected (``runs/r55_clean_checkout_signoff.rst``).
 
