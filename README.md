@@ -135,8 +135,8 @@ with a252e65) have their reasons in the runs table. Every miss stands in
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
 - CI: `.ci/run` passed on a fresh clone of b7ca211 with an empty HOME in
-  1,194 s (20 minutes); the commits after it change only the README and a
-  run record.
+  1,194 s (20 minutes); the commits after it change only documents and
+  run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
