@@ -214,6 +214,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# port buffers on the scan inputs
+# The scan_in ports have no load when the global placement stage buffers the ports, so
+# stitching joins each one straight to its chain's first flop. Sign-off's port check found
+# five of them meeting a flop without a buffer (run r55); the others had a hold buffer by
+# chance. Each port now drives a buffer of its own, placed at the port and legalized.
+set port_buffers 0
+foreach in_port $in_ports {
+    set net [[$block findBTerm $in_port] getNet]
+    set name "[string map {[ _ ] {}} $in_port]_input"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] -buffer_name $name
+    incr port_buffers
+}
+source flow/padding.tcl
+set_cell_padding
+detailed_placement
+check_placement -verbose
+foreach in_port $in_ports {
+    set loads {}
+    foreach iterm [[[$block findBTerm $in_port] getNet] getITerms] {
+        lappend loads [[$iterm getInst] getMaster]
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getName] ne "sky130_fd_sc_hd__buf_4"} {
+        error "$in_port does not drive exactly one port buffer"
+    }
+}
+puts "stitch: $port_buffers scan_in ports buffered"
+
 write_db $flow_dir/stitched.odb
 write_verilog $flow_dir/stitched.v
 stage_time stitch $start
