@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn gpl place stitch tree cts grt drt finish eco gds views early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn gpl place stitch tree cts grt grt_repair drt finish eco gds views early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -102,8 +102,14 @@ grt: cts
 	$(call stage,grt,flow/grt.tcl flow/padding.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) build/tech/antenna.tcl $(FLOW)/cts.odb,$(FLOW)/grt.odb,$(OPENROAD) flow/grt.tcl)
 	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
 
-drt: grt
-	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/grt.odb,$(FLOW)/routed.odb,$(OPENROAD) flow/drt.tcl)
+# Repair on the global routes: the electrical limits and setup at the slow corner, hold at
+# each corner in both modes, one session each, then the antenna diodes and the fill.
+grt_repair: grt
+	$(call stage,grt_repair,flow/grt_repair.tcl flow/padding.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc build/tech/antenna.tcl $(FLOW)/grt.odb,$(FLOW)/repaired.odb,$(OPENROAD) flow/grt_repair.tcl)
+	@cat $(FLOW)/grt_repair_timing.txt
+
+drt: grt_repair
+	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/repaired.odb,$(FLOW)/routed.odb,$(OPENROAD) flow/drt.tcl)
 	@grep "^drt:" $(FLOW)/drt.log
 
 finish: drt

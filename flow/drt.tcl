@@ -5,7 +5,7 @@ set_thread_count 8
 set start [clock seconds]
 
 read_libraries ss_100C_1v60
-read_db $flow_dir/grt.odb
+read_db $flow_dir/repaired.odb
 
 # detailed routing
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -24,9 +24,9 @@ detailed_route -output_drc $flow_dir/drt_violations.rpt -drc_report_iter_step 1 
 stage_time "detailed route" $step
 
 # antennas
-# They are checked and left to the ECO. A repair round here (repair_antennas, then
-# detailed_route again) routed the whole block anew from its first round, 183,724
-# violations, which is another hour (run r09).
+# They are repaired on the global routes before this stage (flow/grt_repair.tcl) and only
+# checked here. A repair round here (repair_antennas, then detailed_route again) routed the
+# whole block anew from its first round, 183,724 violations, which is another hour (run r09).
 set violations [detailed_route_num_drvs]
 puts "drt: $violations violations after detailed routing"
 check_antennas -report_file $flow_dir/drt_antennas.rpt

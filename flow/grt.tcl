@@ -30,10 +30,9 @@ foreach name $sram_masters {
 puts "grt: $protected SRAM input pins given a gate area of $sram_gate_area um2"
 
 # electrical repair of the clock tree stage's changes
-# It runs on placement parasitics ahead of the route. Repaired on global routes, every net
-# it changed was routed again at once, and with overflow left each such route searched the
-# congested edges for nets to move: no net was done in 30 minutes. Setup and hold repair
-# are left to an ECO on the routed database, for the reasons given in cts.tcl.
+# It runs on placement parasitics ahead of the route. The electrical limits, setup and
+# hold are repaired once more on the global routes in the next stage (flow/grt_repair.tcl),
+# in an incremental route that routes only the nets that a repair changed.
 set step [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
@@ -77,37 +76,14 @@ if {abs($used - [odb::dbDoubleProperty_getValue $planned]) > 1e-3} {
 }
 puts "grt: routing tiles of $used um, as the floorplan planned"
 
-# antennas
-# Repaired on the global routes with a 30% ratio margin, so that one pass serves, and only
-# when the route left no overflow: with overflow left, the incremental route of the nets
-# that the diodes touch searched the congested edges and had not ended after 65 minutes
-# (run r13). Without the repair the antennas stay for the routed check to count.
-set congested [expr {[file exists $flow_dir/grt_congestion.rpt] && [file size $flow_dir/grt_congestion.rpt] > 0}]
-if {$congested} {
-    puts "grt: antennas not repaired, since the global route left overflow"
-} else {
-    set step [clock seconds]
-    repair_antennas -iterations 5 -ratio_margin 30
-    check_placement -verbose
-    stage_time "antenna repair" $step
-}
-
-# decap and fill
-# Filled before detailed routing, so that no filler cell lands beside a finished wire.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
-add_global_connection -net VPWR -pin_pattern {^VPB$}
-add_global_connection -net VPWR -pin_pattern {^vccd1$}
-add_global_connection -net VGND -pin_pattern {^VGND$} -ground
-add_global_connection -net VGND -pin_pattern {^VNB$}
-add_global_connection -net VGND -pin_pattern {^vssd1$}
-global_connect
-check_placement -verbose
+# Antenna diodes, the repair on the global routes and the decap and fill follow in the
+# next stage (flow/grt_repair.tcl).
 
 # reports
 # Setup only: with both corners loaded the fast corner takes axi_clk's latency and the SRAM
 # derate from the slow corner, so a hold figure here would not be a measurement. Hold is
-# repaired and reported at the fast corner alone (flow/hold.tcl, hold_timing_*.txt).
+# repaired at the fast corner alone on placement parasitics (flow/hold.tcl), then at each
+# corner on the global routes (flow/grt_repair.tcl, grt_repair_timing.txt).
 estimate_parasitics -global_routing
 set report $flow_dir/grt_timing.txt
 report_wns -digits 3 > $report
