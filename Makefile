@@ -177,7 +177,7 @@ include $(sort $(wildcard mk/*.mk))
 # Sign-off of the routed block in both modes, then the project's own checks, all of them
 # run even when sign-off or one of them fails; the target then fails.
 OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
-	check-clock check-clock-fault check-pt-bus check-pt-bus-fault fit-rc check-margins \
+	check-clock check-clock-fault check-clock-routed check-pt-bus check-pt-bus-fault check-pt-bus-routed fit-rc check-margins \
 	check-views check-views-fault
 signoff: views
 	status=0; \

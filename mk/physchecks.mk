@@ -1,7 +1,7 @@
 PHYSCHECKS ?= build/physchecks
 
 
-.PHONY: check-placed check-placed-fault check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault
+.PHONY: check-placed check-placed-fault check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault check-clock-routed check-pt-bus-routed
 
 # Fault runs of the floorplan check outside CI, one faulty database each; check-placed-faults
 # runs them all, with the turned bank of CI.
@@ -36,6 +36,14 @@ check-clock:
 
 check-pt-bus:
 	CHECK_DB=$(DB) $(OPENROAD) flow/check_pt_bus.tcl
+
+# The clock arrivals and the pass-through bus once more on the routed database, with
+# extracted parasitics.
+check-clock-routed: finish
+	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) flow/check_clock.tcl
+
+check-pt-bus-routed: finish
+	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) flow/check_pt_bus.tcl
 
 # Faulty databases, written under $(PHYSCHECKS) from the database in SOURCE_DB.
 # crowded pocket: 100,000 um2 of lane cells moved into the pocket below the east bank
