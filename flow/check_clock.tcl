@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extraction.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/cts.odb"}]
 read_libraries ss_100C_1v60
@@ -19,21 +20,7 @@ source flow/layer_rc.tcl
 # A routed database is extracted with the platform's rules, a placed one estimated.
 if {[$port_net getWire] ne "NULL"} {
     set rules [file join [file dirname $rc_tcl] rcx_patterns.rules]
-    if {![file exists $rules]} {
-        error "extraction rules $rules are missing"
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    # The extraction reaches the timer only through a SPEF: annotated directly, the clock
-    # nets of run r55's routed database kept their pin loads alone, and core_clk reached a
-    # lane array register at 3.69 ns at the slow corner where the SPEF gives 6.33 ns and
-    # sign-off 6.52 ns.
-    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] [file rootname [file tail [info script]]]_[pid].spef]
-    write_spef $spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
-    file delete $spef
+    annotate_extraction $rules
     set parasitics extracted
 } else {
     estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extraction.tcl
 source flow/floorplan_budget.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/placed.odb"}]
@@ -92,21 +93,7 @@ read_constraints func ss_100C_1v60
 source flow/layer_rc.tcl
 if {[[[$block findBTerm "pt_out\[0\]"] getNet] getWire] ne "NULL"} {
     set rules [file join [file dirname $rc_tcl] rcx_patterns.rules]
-    if {![file exists $rules]} {
-        error "extraction rules $rules are missing"
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    # The extraction reaches the timer only through a SPEF: annotated directly, the clock
-    # nets of run r55's routed database kept their pin loads alone, and core_clk reached a
-    # lane array register at 3.69 ns at the slow corner where the SPEF gives 6.33 ns and
-    # sign-off 6.52 ns.
-    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] [file rootname [file tail [info script]]]_[pid].spef]
-    write_spef $spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
-    file delete $spef
+    annotate_extraction $rules
     set parasitics extracted
 } else {
     estimate_parasitics -placement
