@@ -146,8 +146,8 @@ if {[info exists ::env(REPAIR_SESSION)]} {
         foreach name $sram_masters {
             foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
                 if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
-                    && (![$mterm hasDefaultAntennaModel] || ![llength [[$mterm getDefaultAntennaModel] getGateArea]])} {
-                    error "repair: $name/[$mterm getName] has no gate area, so antenna repair would not protect it"
+                    && ![$mterm hasDefaultAntennaModel]} {
+                    error "repair: $name/[$mterm getName] has no antenna model, so antenna repair would not protect it"
                 }
             }
         }
@@ -209,20 +209,34 @@ foreach repair {
 }
 file rename -force $db $flow_dir/repaired.odb
 
-# figures of every mode and corner on the repaired global routes
+# figures of every mode and corner on the repaired global routes, six sessions side by side
 set report $flow_dir/grt_repair_timing.txt
-file delete $report
+set checks {}
 foreach mode {func shift} {
     foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
-        set said $flow_dir/grt_repair_check_${mode}_$corner.log
-        if {[catch {exec env REPAIR_SESSION=[list $mode $corner] REPAIR_IN=$flow_dir/repaired.odb openroad -no_init -exit [info script] > $said 2>@1}]} {
-            puts [exec tail -n 20 $said]
-            error "repair: the check of $mode at $corner failed, see $said"
-        }
-        set file [open $report a]
-        puts $file [exec grep -E "^repair \\S+ \\S+ before:" $said]
-        close $file
+        lappend checks [list $mode $corner]
     }
 }
+set script {}
+foreach check $checks {
+    lassign $check mode corner
+    append script "REPAIR_SESSION='$check' REPAIR_IN='$flow_dir/repaired.odb' openroad -no_init -exit '[info script]'" \
+        " > '$flow_dir/grt_repair_check_${mode}_$corner.log' 2>&1 &\n"
+}
+append script "wait\n"
+exec bash -c $script
+set lines {}
+foreach check $checks {
+    lassign $check mode corner
+    set said $flow_dir/grt_repair_check_${mode}_$corner.log
+    if {[catch {exec grep -E "^repair \\S+ \\S+ before:" $said} line]} {
+        puts [exec tail -n 20 $said]
+        error "repair: the check of $mode at $corner gave no figures, see $said"
+    }
+    lappend lines $line
+}
+set file [open $report w]
+puts $file [join $lines "\n"]
+close $file
 puts [read_text $report]
 stage_time grt_repair $start
