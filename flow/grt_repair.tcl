@@ -180,13 +180,17 @@ if {[info exists ::env(REPAIR_SESSION)]} {
 }
 
 # the sessions
-# Setup and the electrical limits at the slow corner first; then hold at each corner, the
-# fast corner first, in the functional mode and then in shift; the antenna diodes and the
-# fill last.
+# Setup and the electrical limits at the slow corner first; then the antenna diodes and
+# jumpers; then hold at each corner, the fast corner first, in the functional mode and then
+# in shift; a last antenna round for the hold buffers' nets, and the fill. With the antenna
+# repair after hold, its diodes and jumpers on run r61's global routes took hold back to
+# -0.079 ns at the fast corner (90 endpoints) and -0.046 ns at the typical one; with it
+# ahead of hold every mode and corner ended at +0.050 ns or more (run r63).
 set db $flow_dir/grt.odb
 set session 0
 foreach repair {
     {func ss_100C_1v60 design setup}
+    {func ss_100C_1v60 antenna}
     {func ff_n40C_1v95 hold}
     {func tt_025C_1v80 hold}
     {func ss_100C_1v60 hold}
