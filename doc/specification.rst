@@ -1190,10 +1190,14 @@ met1 to met4 only, and met5 carries nothing but the grid.
 
 Each met4 strap takes a via stack down to every rail that it crosses, and
 each stack blocks met2 and met3 tracks and the pin access of the cells
-under it. The met4 pitch is therefore twice the kit's usual 27.14 um: on
-run r31's tree database the global router then found 9.6% more met2
-capacity, and its overflow fell from 1,081 to 452 tracks. A rail carries
-its current at most 27 um to a strap.
+under it. The met4 pitch is therefore eight times the kit's usual
+27.14 um. At twice that pitch, on run r31's tree database, the global
+router found 9.6% more met2 capacity and its overflow fell from 1,081 to
+452 tracks; on the edge ring, after the placement and clock tree of run
+r55, the global route overflowed by 17,329 tracks at 54.28 um, 13,398 at
+108.56 um and 11,617 at 217.12 um (runs r55, r58 and r60). A rail carries
+its current at most 109 um to a strap, and every rail segment between the
+macros meets a strap.
 
 .. list-table::
    :header-rows: 1
@@ -1208,7 +1212,7 @@ its current at most 27 um to a strap.
      -
    * - met4 straps, vertical
      - 1.6 um
-     - 54.28 um
+     - 217.12 um
      - 13.57 um
    * - met5 straps, horizontal
      - 1.6 um
