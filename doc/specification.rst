@@ -787,10 +787,18 @@ The tree is built by ``flow/cts.tcl`` from the placed and stitched design.
   latency up to its gate and the SRAM derate from the slow corner, and the
   tree stage inserted 2,817 hold buffers (run r21) where the fast corner
   alone needed about 1,750 (runs r26 and r27).
+- After the global route, the repair stage (``flow/grt_repair.tcl``) times
+  the design on global-route parasitics, one mode and corner a session:
+  slew, capacitance and setup at the slow corner, antenna diodes, hold at
+  the fast, typical and slow corners in both modes, a last antenna round,
+  then the fill. On run r55's global routes hold read -0.35 ns at the slow
+  corner where the placement estimate had +0.15 ns, with sign-off's worst
+  endpoints; only the nets that a session changes are routed again.
 
 Every group of registers and every gated branch must arrive within the setup
 uncertainty of its clock, and each SRAM clock pin within it of its own
-registers. ``make check-clock`` measures these spreads.
+registers. ``make check-clock`` measures these spreads after the tree, and
+``make check-clock-routed`` on the routed database.
 
 Resets
 ------
