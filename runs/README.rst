@@ -714,6 +714,61 @@ routing. Area is the standard-cell area as placed.
      - 122,094
      - 1.20
      - r55_clean_checkout_signoff.rst
+   * - r58
+     - a252e65, ef43bd7 with met4 straps at 108.56 um (scratch worktree)
+     - global route
+     - -1.44 (placed), -1.66 (tree), -2.54 (global route)
+     - -173 (placed), -163 (tree), -1,155 (global route)
+     - +0.050 func and shift (fast corner alone)
+     - 13,398 tracks
+     - not routed
+     - 122,094
+     - 1.20
+     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+   * - r59
+     - a252e65, ef43bd7 with synthesis mapped at 90% of the period (scratch worktree, not kept)
+     - global route
+     - -1.74 (placed), -2.33 (tree), -5.50 (global route)
+     - -340 (placed), -353 (tree), -1,561 (global route)
+     - +0.050 func and shift (fast corner alone)
+     - 24,133 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+   * - r60
+     - a252e65, ef43bd7 with met4 straps at 217.12 um (scratch worktree)
+     - global route
+     - -1.44 (placed), -1.66 (tree), -2.89 (global route)
+     - -173 (placed), -163 (tree), -1,204 (global route)
+     - +0.050 func and shift (fast corner alone)
+     - 11,617 tracks
+     - not routed
+     - 122,094
+     - 1.20
+     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+   * - r62
+     - a252e65, 5631010 at 45% starting utilization (scratch worktree, not kept)
+     - global route
+     - -1.71 (placed), -1.91 (tree), -6.17 (global route)
+     - -174 (placed), -140 (tree), -1,618 (global route)
+     - +0.050 func and shift (fast corner alone)
+     - 23,758 tracks
+     - not routed
+     - not counted
+     - not counted
+     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+   * - r63
+     - a252e65, run r61's global routes repaired by the stage of commit 2cac8d6 (antenna diodes ahead of hold; scratch folder)
+     - repair on the global routes
+     - -1.93 (global route, slow corner)
+     - -402 (global route)
+     - +0.050 or more at every corner in both modes (global route)
+     - as r61
+     - not routed
+     - not counted
+     - not counted
+     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
 
 RTL freeze
 ==========
