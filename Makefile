@@ -103,7 +103,7 @@ grt: cts
 	@grep -E "^(wns|tns|worst)" $(FLOW)/grt_timing.txt
 
 # Repair on the global routes: the electrical limits and setup at the slow corner, hold at
-# each corner in both modes, one session each, then the antenna diodes and the fill.
+# each corner in both modes, one session each, then the fill.
 grt_repair: grt
 	$(call stage,grt_repair,flow/grt_repair.tcl flow/padding.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc build/tech/antenna.tcl $(FLOW)/grt.odb,$(FLOW)/repaired.odb,$(OPENROAD) flow/grt_repair.tcl)
 	@cat $(FLOW)/grt_repair_timing.txt

@@ -789,9 +789,10 @@ The tree is built by ``flow/cts.tcl`` from the placed and stitched design.
   alone needed about 1,750 (runs r26 and r27).
 - After the global route, the repair stage (``flow/grt_repair.tcl``) times
   the design on global-route parasitics, one mode and corner a session:
-  slew, capacitance and setup at the slow corner, antenna diodes, hold at
-  the fast, typical and slow corners in both modes, a last antenna round,
-  then the fill. On run r55's global routes hold read -0.35 ns at the slow
+  slew, capacitance and setup at the slow corner, hold at the fast,
+  typical and slow corners in both modes, then the fill. Its antenna round
+  is left out: on run r61 its diodes and jumpers left the detailed route
+  at 75,866 violations after round 3 against 41,422 for run r55. On run r55's global routes hold read -0.35 ns at the slow
   corner where the placement estimate had +0.15 ns, with sign-off's worst
   endpoints; only the nets that a session changes are routed again.
 

@@ -76,8 +76,8 @@ if {abs($used - [odb::dbDoubleProperty_getValue $planned]) > 1e-3} {
 }
 puts "grt: routing tiles of $used um, as the floorplan planned"
 
-# Antenna diodes, the repair on the global routes and the decap and fill follow in the
-# next stage (flow/grt_repair.tcl).
+# The repair on the global routes and the decap and fill follow in the next stage
+# (flow/grt_repair.tcl), which leaves the antennas unrepaired (see there).
 
 # reports
 # Setup only: with both corners loaded the fast corner takes axi_clk's latency and the SRAM
