@@ -724,7 +724,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - 122,094
      - 1.20
-     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r59
      - a252e65, ef43bd7 with synthesis mapped at 90% of the period (scratch worktree, not kept)
      - global route
@@ -735,7 +735,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - not counted
-     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r60
      - a252e65, ef43bd7 with met4 straps at 217.12 um (scratch worktree)
      - global route
@@ -746,7 +746,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - 122,094
      - 1.20
-     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r62
      - a252e65, 5631010 at 45% starting utilization (scratch worktree, not kept)
      - global route
@@ -757,7 +757,7 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - not counted
-     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r63
      - a252e65, run r61's global routes repaired by the stage of commit 2cac8d6 (antenna diodes ahead of hold; scratch folder)
      - repair on the global routes
@@ -768,7 +768,40 @@ routing. Area is the standard-cell area as placed.
      - not routed
      - not counted
      - not counted
-     - r58_to_r61_strap_pitch_and_repair_on_global_routes.rst
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
+   * - r61
+     - a252e65, db08b9b (``make signoff`` in a worktree holding run r60's databases; every stage from the stitching on ran)
+     - detailed route, stopped after round 3
+     - -1.44 (placed), -1.66 (tree), -2.59 (global route), -1.95 (global route after repair)
+     - -173 (placed), -163 (tree), -1,293 (global route), -386 (after repair)
+     - +0.050 or more at every corner in both modes after the hold sessions; -0.079 fast, -0.046 typical after the antenna round (global route)
+     - 11,663 tracks
+     - 178,996, 134,368, 125,929 and 75,866 after rounds 0 to 3
+     - not counted
+     - not counted
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
+   * - r64
+     - a252e65, run r60's global routes, detailed route on 7 threads (scratch folder)
+     - detailed route, stopped after round 2
+     - as r60
+     - as r60
+     - as r60
+     - 11,617 tracks
+     - 115,672, 68,141 and 62,935 after rounds 0 to 2
+     - 122,094
+     - 1.20
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
+   * - r65
+     - a252e65, run r61's global routes repaired without the antenna round (the stage of commit 16780cf), detailed route on 7 threads (scratch folder)
+     - detailed route, stopped after round 2
+     - -1.95 (global route after repair)
+     - -387 (after repair)
+     - +0.050 or more at every corner in both modes (global route)
+     - 11,663 tracks before repair
+     - 123,801, 79,734 and 72,788 after rounds 0 to 2
+     - not counted
+     - not counted
+     - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
 
 RTL freeze
 ==========

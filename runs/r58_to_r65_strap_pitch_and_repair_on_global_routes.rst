@@ -1,5 +1,5 @@
 ========================================================================
-Runs r58 to r61: strap pitch, synthesis target and repair on global routes
+Runs r58 to r65: strap pitch, synthesis target and repair on global routes
 ========================================================================
 
 Run r55 (``r55_clean_checkout_signoff.rst``) left sign-off with misses in
@@ -52,9 +52,12 @@ placed, -1.66 ns after the tree).
      - -2.54 ns, -1,155 ns
      - -2.89 ns, -1,204 ns
 
-At 217.12 um the overflow falls by a third. It stays in the same places
-(the band beside the lane array, the lower west pocket, the south bank's
-top east corner and beside the east bank), at lower density. The grid
+At 217.12 um the overflow falls by a third. It stays in the same places,
+at lower density: the band beside the lane array, the lower west pocket,
+the south bank's top east corner and beside the east bank
+(``r61_congestion.png``, run r61's global route with the same straps,
+drawn by ``flow/congestion_map.py`` in 20 um bins, north up; against
+``r55_congestion.png``). The grid
 check of the grid stage finds every shape on both nets connected, so every
 rail segment between the macros still meets a strap; a rail then carries
 its current at most 109 um, against a static drop of 0.057% of the rail at
@@ -222,8 +225,90 @@ first stage, which it reports and does not judge.
 Run r61
 =======
 
-Run r61 is ``make signoff`` at commit 72a3da6 (the port buffers on the scan
-inputs, the ``grt_repair`` stage and the straps at 217.12 um) in a
-worktree whose build folder held run r60's databases: the stages up to the
-placement found their inputs unchanged by their hashes, and every stage
-from the scan stitching on ran.
+Run r61 is ``make signoff`` at commit db08b9b (commit 72a3da6 with the
+repair stage's fix of commit 5631010): the port buffers on the scan inputs,
+the ``grt_repair`` stage with its antenna round after hold, and the straps
+at 217.12 um. It ran in a worktree whose build folder held run r60's
+databases: the stages up to the placement found their inputs unchanged by
+their hashes, and every stage from the scan stitching on ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - stitching
+     - 6 s
+     - 16 chains, 16 scan_in port buffers
+   * - clock tree, hold
+     - about 7 and 2 minutes
+     - WNS -1.66 ns, TNS -163 ns; 1,409 and 7 hold buffers, as run r55
+   * - global route
+     - 326 s
+     - 11,663 tracks of overflow (met1 4,911, met2 1,878, met3 4,588,
+       met4 286), WNS -2.59 ns, TNS -1,293 ns
+   * - repair on the global routes
+     - 995 s
+     - slow corner: setup -2.585 to -1.945 ns (1,655 to 396 endpoints,
+       TNS -1,293 to -386 ns), slew and capacitance misses 1,868 and 351
+       to 261 and 2 (728 cells added, 1,762 resized); hold at the fast
+       corner -0.208 ns (220 endpoints) to +0.050 ns (324 buffers); then
+       5,555 antenna diodes and jumpers on 762 nets
+   * - detailed route, rounds 0 to 3 on 8 threads
+     - 20, 22, 23 and 38 minutes
+     - 178,996, 134,368, 125,929 and 75,866 violations; stopped
+
+After the antenna round the six closing checks of the stage read hold at
+-0.079 ns at the fast corner (90 endpoints) and -0.046 ns at the typical
+one, which run r63 then mended by the order of the rounds. The detailed
+route stood far above run r55 in every round (148,278, 82,548, 75,007 and
+41,422), and round 3 took 38 minutes, so the run was stopped after round 3;
+no routed database and no sign-off exist for it.
+
+Runs r64 and r65: which change slowed the route
+================================================
+
+Two detailed routes on 7 threads side by side, each from a database that
+differs from run r61's in one respect, read where the extra violations came
+from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - r55: 54.28 um straps, no repair on the global routes (8 threads)
+     - r64: run r60's global routes, 217.12 um straps, no repair
+     - r65: run r61's global routes, repaired without the antenna round
+     - r61: repaired with the antenna round (8 threads)
+   * - 0
+     - 148,278
+     - 115,672
+     - 123,801
+     - 178,996
+   * - 1
+     - 82,548
+     - 68,141
+     - 79,734
+     - 134,368
+   * - 2
+     - 75,007
+     - 62,935
+     - 72,788
+     - 125,929
+
+The straps at 217.12 um take a sixth to a fifth off the first rounds; the
+timing and hold repairs (about 1,050 cells added and 1,762 resized) cost
+about 10,000 violations a round against the straps alone; the antenna
+round's diodes and jumpers cost about 55,000 in each of rounds 0 to 2. Run r65's database holds hold at +0.050 ns or more at
+every corner in both modes and setup at -1.945 ns at the slow corner (the
+stage's closing checks). Commit 16780cf takes the antenna round out of the
+stage; the antennas stay unrepaired, a listed miss.
+
+Both routes were stopped after round 2 for want of time; neither reached
+the rounds where run r55's route fell fastest (rounds 3 and 4), so whether
+either ends below run r55's 14,123 after round 8 is not known.
+
+Not run: sign-off on any database of these runs, the DRC deck on the fill
+change, and the detailed route of the flow as it now stands (commit
+16780cf) beyond the comparison above.
