@@ -782,23 +782,23 @@ routing. Area is the standard-cell area as placed.
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r64
      - a252e65, run r60's global routes, detailed route on 7 threads (scratch folder)
-     - detailed route, stopped after round 2
+     - detailed route, four rounds
      - as r60
      - as r60
      - as r60
      - 11,617 tracks
-     - 115,672, 68,141 and 62,935 after rounds 0 to 2
+     - 115,672, 68,141, 62,935, 31,162 and 19,168 after rounds 0 to 4
      - 122,094
      - 1.20
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r65
      - a252e65, run r61's global routes repaired without the antenna round (the stage of commit 16780cf), detailed route on 7 threads (scratch folder)
-     - detailed route, stopped after round 2
+     - detailed route, stopped in round 4
      - -1.95 (global route after repair)
      - -387 (after repair)
      - +0.050 or more at every corner in both modes (global route)
      - 11,663 tracks before repair
-     - 123,801, 79,734 and 72,788 after rounds 0 to 2
+     - 123,801, 79,734, 72,788 and 38,174 after rounds 0 to 3
      - not counted
      - not counted
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst

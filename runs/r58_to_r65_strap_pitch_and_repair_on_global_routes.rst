@@ -296,19 +296,34 @@ from:
      - 62,935
      - 72,788
      - 125,929
+   * - 3
+     - 41,422
+     - 31,162
+     - 38,174
+     - 75,866
+   * - 4
+     - 27,056
+     - 19,168
+     - stopped
+     - not run
 
-The straps at 217.12 um take a sixth to a fifth off the first rounds; the
+The straps at 217.12 um take a sixth to a fifth off the first three
+rounds, a quarter off round 3 and 29% off round 4 (run r64 ended after
+round 4, as its script asked); the
 timing and hold repairs (about 1,050 cells added and 1,762 resized) cost
 about 10,000 violations a round against the straps alone; the antenna
-round's diodes and jumpers cost about 55,000 in each of rounds 0 to 2. Run r65's database holds hold at +0.050 ns or more at
+round's diodes and jumpers cost about 55,000 in each of rounds 0 to 2 and
+38,000 in round 3. With the repairs the route stands 8% below run r55's in
+round 3 (38,174 against 41,422). Run r65's database holds hold at +0.050 ns or more at
 every corner in both modes and setup at -1.945 ns at the slow corner (the
 stage's closing checks). Commit 16780cf takes the antenna round out of the
 stage; the antennas stay unrepaired, a listed miss.
 
-Both routes were stopped after round 2 for want of time; neither reached
-the rounds where run r55's route fell fastest (rounds 3 and 4), so whether
-either ends below run r55's 14,123 after round 8 is not known.
+Run r64 ran its four rounds, and its routed database breaks the antenna
+rule on 1,501 nets (run r55: 1,564); run r65 was stopped in round 4 for
+want of time. Whether either would end below run r55's 14,123 after round 8 is not
+known.
 
-Not run: sign-off on any database of these runs, the DRC deck on the fill
-change, and the detailed route of the flow as it now stands (commit
-16780cf) beyond the comparison above.
+Not run: sign-off on any database of these runs, the grid's IR analysis at
+the new pitch, the DRC deck on the fill change, and the detailed route of
+the flow as it now stands (commit 16780cf, run r65's stage) beyond round 3.

@@ -51,8 +51,9 @@ The flow has changed since run r55, and no routed database of the present
 flow has been signed off (`runs/r58_to_r65_strap_pitch_and_repair_on_global_routes.rst`):
 the met4 straps stand at 217.12 um, which takes the global route's
 overflow from 17,329 to 11,617 tracks after the same placement (run r60)
-and the detailed route's first three rounds from 148,278, 82,548 and
-75,007 to 115,672, 68,141 and 62,935 violations (run r64); a new stage repairs the
+and the detailed route's first five rounds from 148,278, 82,548, 75,007,
+41,422 and 27,056 to 115,672, 68,141, 62,935, 31,162 and 19,168 violations
+(run r64); a new stage repairs the
 electrical limits, setup and hold on the global routes, one mode and
 corner a session, which on run r61's global routes took setup from -2.59
 to -1.95 ns, the slow corner's slew and capacitance misses from 1,868 and
@@ -90,7 +91,7 @@ against 375, once its extraction reaches the timer (commit 475eb44).
 | layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5%; 144 of 500 paths differ by more than 5%, worst -36.5% | r55 |
 | timing views (`make check-views`) | each arc within 30 ps of flat timing | within 27 ps at every corner, 1,502 arcs a corner | r55 |
 | clock arrival spread on the routed tree (`make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 918 ps for core_clk's registers (374 ps on the tree stage's database) | r55, commit 475eb44 |
-| detailed routing | clean | converges too slowly to finish: 148,278, 82,548 and 75,007 violations in the first three rounds and 14,123 after round 8, where the flow stops (11 to 22 minutes a round on 8 threads, 2 h 32 min in all); sign-off counts 13,618, 5,428 of them met1 shorts. With the straps at 217.12 um the first three rounds read 115,672, 68,141 and 62,935 (7 threads, stopped); with the present flow's repairs as well, 123,801, 79,734 and 72,788 | r55; r64; r65 |
+| detailed routing | clean | converges too slowly to finish: 148,278, 82,548 and 75,007 violations in the first three rounds and 14,123 after round 8, where the flow stops (11 to 22 minutes a round on 8 threads, 2 h 32 min in all); sign-off counts 13,618, 5,428 of them met1 shorts. With the straps at 217.12 um rounds 0 to 4 read 115,672, 68,141, 62,935, 31,162 and 19,168 (7 threads, four rounds); with the present flow's repairs as well, 123,801, 79,734, 72,788 and 38,174 in rounds 0 to 3 | r55; r64; r65 |
 | antennas | none | 1,564 nets, worst ratio 9,030 against 2,956 on met4 at the user-state memory's `addr0[0]` (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r55; r61 |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes: 212 of 212 outputs and 17,245 of 17,483 registers proved, no difference in 64 random runs of 20,000 cycles | sign-off, r55 |
 | setup and hold, extracted | met | setup -2.09 ns at the slow corner (620 endpoints, TNS -234 ns; typical +0.42, fast +0.96 ns), `axi_phase` output -0.92 ns; hold -0.21 ns at the slow corner and -0.13 ns at the typical and fast ones on scan-data inputs, in both modes; no repair after routing | sign-off, r55 |
@@ -116,10 +117,10 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   guides on met2 to met4, padding by pin density, more rip-up rounds, the
   CUGR global router (runs r47 to r54) and moving the south opening west
   of the middle south bank (run r56, 20,749 tracks of overflow) did not.
-  The met4 straps at 217.12 um take a third off the overflow and a sixth to
-  a fifth off the detailed route's first three rounds (runs r60, r64); the
-  present flow, with its repairs on the global routes, stood at 72,788
-  after round 2 against run r55's 75,007 (run r65), and no route of it has
+  The met4 straps at 217.12 um take a third off the overflow and 29% off
+  the detailed route's round 4 (19,168 against 27,056; runs r60, r64); the
+  present flow, with its repairs on the global routes, stood at 38,174
+  after round 3 against run r55's 41,422 (run r65), and no route of it has
   run further.
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
@@ -176,8 +177,9 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of CI_COMMIT with an empty HOME in
-  CI_TIME.
+- CI: `.ci/run` passed on a fresh clone of d4d3273 with an empty HOME in
+  1,007 s (17 minutes), beside two detailed routes on 7 threads each; the
+  commits after it change only documents and run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
