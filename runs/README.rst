@@ -793,12 +793,12 @@ routing. Area is the standard-cell area as placed.
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
    * - r65
      - a252e65, run r61's global routes repaired without the antenna round (the stage of commit 16780cf), detailed route on 7 threads (scratch folder)
-     - detailed route, stopped in round 4
+     - detailed route, four rounds
      - -1.95 (global route after repair)
      - -387 (after repair)
      - +0.050 or more at every corner in both modes (global route)
      - 11,663 tracks before repair
-     - 123,801, 79,734, 72,788 and 38,174 after rounds 0 to 3
+     - 123,801, 79,734, 72,788, 38,174 and 23,619 after rounds 0 to 4
      - not counted
      - not counted
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst

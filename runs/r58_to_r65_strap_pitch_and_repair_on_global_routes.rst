@@ -304,7 +304,7 @@ from:
    * - 4
      - 27,056
      - 19,168
-     - stopped
+     - 23,619
      - not run
 
 The straps at 217.12 um take a sixth to a fifth off the first three
@@ -314,16 +314,17 @@ timing and hold repairs (about 1,050 cells added and 1,762 resized) cost
 about 10,000 violations a round against the straps alone; the antenna
 round's diodes and jumpers cost about 55,000 in each of rounds 0 to 2 and
 38,000 in round 3. With the repairs the route stands 8% below run r55's in
-round 3 (38,174 against 41,422). Run r65's database holds hold at +0.050 ns or more at
+round 3 (38,174 against 41,422) and 13% below in round 4 (23,619 against
+27,056). Run r65's database holds hold at +0.050 ns or more at
 every corner in both modes and setup at -1.945 ns at the slow corner (the
 stage's closing checks). Commit 16780cf takes the antenna round out of the
 stage; the antennas stay unrepaired, a listed miss.
 
-Run r64 ran its four rounds, and its routed database breaks the antenna
-rule on 1,501 nets (run r55: 1,564); run r65 was stopped in round 4 for
-want of time. Whether either would end below run r55's 14,123 after round 8 is not
+Both ran their four rounds; their routed databases break the antenna rule
+on 1,501 nets (run r64) and 1,463 nets (run r65), against 1,564 for run
+r55. Whether either would end below run r55's 14,123 after round 8 is not
 known.
 
 Not run: sign-off on any database of these runs, the grid's IR analysis at
 the new pitch, the DRC deck on the fill change, and the detailed route of
-the flow as it now stands (commit 16780cf, run r65's stage) beyond round 3.
+the flow as it now stands (commit 16780cf, run r65's stage) beyond round 4.

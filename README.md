@@ -91,7 +91,7 @@ against 375, once its extraction reaches the timer (commit 475eb44).
 | layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5%; 144 of 500 paths differ by more than 5%, worst -36.5% | r55 |
 | timing views (`make check-views`) | each arc within 30 ps of flat timing | within 27 ps at every corner, 1,502 arcs a corner | r55 |
 | clock arrival spread on the routed tree (`make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 918 ps for core_clk's registers (374 ps on the tree stage's database) | r55, commit 475eb44 |
-| detailed routing | clean | converges too slowly to finish: 148,278, 82,548 and 75,007 violations in the first three rounds and 14,123 after round 8, where the flow stops (11 to 22 minutes a round on 8 threads, 2 h 32 min in all); sign-off counts 13,618, 5,428 of them met1 shorts. With the straps at 217.12 um rounds 0 to 4 read 115,672, 68,141, 62,935, 31,162 and 19,168 (7 threads, four rounds); with the present flow's repairs as well, 123,801, 79,734, 72,788 and 38,174 in rounds 0 to 3 | r55; r64; r65 |
+| detailed routing | clean | converges too slowly to finish: 148,278, 82,548 and 75,007 violations in the first three rounds and 14,123 after round 8, where the flow stops (11 to 22 minutes a round on 8 threads, 2 h 32 min in all); sign-off counts 13,618, 5,428 of them met1 shorts. With the straps at 217.12 um rounds 0 to 4 read 115,672, 68,141, 62,935, 31,162 and 19,168 (7 threads, four rounds); with the present flow's repairs as well, 123,801, 79,734, 72,788, 38,174 and 23,619 in rounds 0 to 4 | r55; r64; r65 |
 | antennas | none | 1,564 nets, worst ratio 9,030 against 2,956 on met4 at the user-state memory's `addr0[0]` (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r55; r61 |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes: 212 of 212 outputs and 17,245 of 17,483 registers proved, no difference in 64 random runs of 20,000 cycles | sign-off, r55 |
 | setup and hold, extracted | met | setup -2.09 ns at the slow corner (620 endpoints, TNS -234 ns; typical +0.42, fast +0.96 ns), `axi_phase` output -0.92 ns; hold -0.21 ns at the slow corner and -0.13 ns at the typical and fast ones on scan-data inputs, in both modes; no repair after routing | sign-off, r55 |
@@ -119,8 +119,8 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   of the middle south bank (run r56, 20,749 tracks of overflow) did not.
   The met4 straps at 217.12 um take a third off the overflow and 29% off
   the detailed route's round 4 (19,168 against 27,056; runs r60, r64); the
-  present flow, with its repairs on the global routes, stood at 38,174
-  after round 3 against run r55's 41,422 (run r65), and no route of it has
+  present flow, with its repairs on the global routes, stood at 23,619
+  after round 4 against run r55's 27,056 (run r65), and no route of it has
   run further.
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
