@@ -1,7 +1,7 @@
 source flow/common.tcl
-# A fixed thread count: the router's result depends on it, and every round figure in runs/
-# was taken at 7 or 8 threads.
-set_thread_count 8
+# A fixed thread count: the router's result depends on it. The round figures in runs/ up
+# to run r65 were taken at 7 or 8 threads, from run r66 on at 12.
+set_thread_count 12
 set start [clock seconds]
 
 read_libraries ss_100C_1v60

@@ -7,7 +7,6 @@ module roslyn_ant_fifo (
 
   input  logic        core_clk,
   input  logic        rst_core_n,
-  input  logic        test_mode,
   input  logic        fifo_pop,
   output logic        fifo_valid,
   output logic        fifo_sos,
@@ -23,28 +22,51 @@ module roslyn_ant_fifo (
     end
   endfunction
 
-  // each half is held while either domain is in reset
-  logic core_in_ant_n;
-  logic ant_in_core_n;
-  logic write_rst_n;
-  logic read_rst_n;
+  // Each domain's own reset clears its half of the FIFO at once. The other domain's reset
+  // reaches a half only through a two-flop synchroniser, so that it asserts there at a clock
+  // edge as it releases at one: the half is then cleared and held at its own edges, and no
+  // flip-flop of the running domain samples a half while it clears asynchronously. Each
+  // domain exports its reset with a late release, so that the other cannot miss a short
+  // one: the core domain by one core_clk edge (25 ns or more low), the antenna domain by two
+  // ant_clk edges (49 ns or more). The pointers and the drop count cross through three
+  // flip-flops, one more than the other domain's reset, so a half is held before the other
+  // half's cleared pointer can reach it and never sees that pointer jump, and the exported
+  // releases come after the cleared values have arrived.
+  logic       core_up;
+  logic [1:0] ant_up;
+  logic       core_live_ant;
+  logic       ant_live_core;
 
-  roslyn_reset_sync u_core_in_ant (
-    .clk       (ant_clk),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_in_ant_n)
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ant_clk or negedge rst_ant_n) begin
+    if (!rst_ant_n) begin
+      ant_up <= '0;
+    end else begin
+      ant_up <= {ant_up[0], 1'b1};
+    end
+  end
+
+  // each side takes the other as running while its own reset holds it
+  roslyn_sync #(.RESET_VALUE(1'b1)) u_core_in_ant (
+    .clk   (ant_clk),
+    .rst_n (rst_ant_n),
+    .d     (core_up),
+    .q     (core_live_ant)
   );
 
-  roslyn_reset_sync u_ant_in_core (
-    .clk       (core_clk),
-    .rst_in_n  (rst_ant_n),
-    .test_mode (test_mode),
-    .rst_out_n (ant_in_core_n)
+  roslyn_sync #(.RESET_VALUE(1'b1)) u_ant_in_core (
+    .clk   (core_clk),
+    .rst_n (rst_core_n),
+    .d     (ant_up[1]),
+    .q     (ant_live_core)
   );
-
-  assign write_rst_n = rst_ant_n && core_in_ant_n;
-  assign read_rst_n  = rst_core_n && ant_in_core_n;
 
   // input register
   logic        in_valid;
@@ -64,38 +86,56 @@ module roslyn_ant_fifo (
     in_data <= ant_data;
   end
 
-  // write side
+  // write side, held and cleared at ant_clk edges while the core domain is in reset
   logic        write_live;
   logic [3:0]  wr_bin;
   logic [3:0]  wr_bin_next;
   logic [3:0]  wr_gray;
   logic [3:0]  rd_gray;
   logic [3:0]  rd_gray_ant;
+  logic [2:0]  full_wait;
   logic        full;
   logic        push;
   logic [32:0] storage [8];
 
-  always_ff @(posedge ant_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge ant_clk or negedge rst_ant_n) begin
+    if (!rst_ant_n) begin
       write_live <= 1'b0;
     end else begin
-      write_live <= 1'b1;
+      write_live <= core_live_ant;
     end
   end
 
-  roslyn_sync #(.WIDTH(4)) u_rd_sync (
+  roslyn_sync #(.WIDTH(4), .STAGES(3)) u_rd_sync (
     .clk   (ant_clk),
-    .rst_n (write_rst_n),
+    .rst_n (rst_ant_n),
     .d     (rd_gray),
     .q     (rd_gray_ant)
   );
 
-  assign full        = wr_gray == {~rd_gray_ant[3:2], rd_gray_ant[1:0]};
-  assign push        = in_valid && write_live && !full;
+  // After a reset of either domain the write side may still see the read pointer from
+  // before it, until the cleared one has crossed, so for seven edges after its own reset or
+  // its hold it takes the FIFO as not full: it starts empty and pushes at most six words
+  // meanwhile.
+  always_ff @(posedge ant_clk or negedge rst_ant_n) begin
+    if (!rst_ant_n) begin
+      full_wait <= 3'd7;
+    end else if (!core_live_ant) begin
+      full_wait <= 3'd7;
+    end else if (full_wait != 3'd0) begin
+      full_wait <= full_wait - 3'd1;
+    end
+  end
+
+  assign full        = (full_wait == 3'd0) && (wr_gray == {~rd_gray_ant[3:2], rd_gray_ant[1:0]});
+  assign push        = in_valid && write_live && core_live_ant && !full;
   assign wr_bin_next = wr_bin + 4'd1;
 
-  always_ff @(posedge ant_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge ant_clk or negedge rst_ant_n) begin
+    if (!rst_ant_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (!core_live_ant) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (push) begin
@@ -116,8 +156,7 @@ module roslyn_ant_fifo (
   logic [15:0] drop_bin_next;
   logic [15:0] drop_gray;
 
-  // the drop is registered first because write_live and full are cleared by the core
-  // reset, which arrives asynchronously, and the counter must not see that edge directly
+  // the drop is registered, so that the counter's increment comes from one flip-flop
   always_ff @(posedge ant_clk or negedge rst_ant_n) begin
     if (!rst_ant_n) begin
       drop <= 1'b0;
@@ -138,25 +177,34 @@ module roslyn_ant_fifo (
     end
   end
 
-  // read side
+  // read side, held and cleared at core_clk edges while the antenna domain is in reset, and
+  // for nine cycles after the core's own reset, by when the write pointer that the write
+  // side clears on seeing that reset has arrived
   logic [3:0] rd_bin;
   logic [3:0] rd_bin_next;
   logic [3:0] wr_gray_core;
+  logic [3:0] read_wait;
+  logic       read_live;
+  logic       restart_due;
 
-  roslyn_sync #(.WIDTH(4)) u_wr_sync (
+  roslyn_sync #(.WIDTH(4), .STAGES(3)) u_wr_sync (
     .clk   (core_clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_core_n),
     .d     (wr_gray),
     .q     (wr_gray_core)
   );
 
   // storage is read across domains, only under the synchronised write pointer
-  assign fifo_valid            = rd_gray != wr_gray_core;
+  // ant_live_core gates at once, since the write pointer's clear may cross a cycle ahead of it
+  assign fifo_valid            = read_live && ant_live_core && (rd_gray != wr_gray_core);
   assign {fifo_sos, fifo_data} = storage[rd_bin[2:0]];
   assign rd_bin_next           = rd_bin + 4'd1;
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (!read_live || !ant_live_core) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (fifo_pop && fifo_valid) begin
@@ -165,35 +213,35 @@ module roslyn_ant_fifo (
     end
   end
 
-  // restart after a reset that reached the read side while the core was running
-  logic read_live;
-  logic core_live;
-
+  // a restart follows a hold for the antenna reset, as the read side comes live, so that
+  // the writer sees it with the first word it can pop; the core's own reset gives none
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      core_live <= 1'b0;
-    end else begin
-      core_live <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+      read_wait    <= 4'd9;
       read_live    <= 1'b0;
+      restart_due  <= 1'b0;
       fifo_restart <= 1'b0;
     end else begin
-      read_live    <= 1'b1;
-      fifo_restart <= core_live && !read_live;
+      if (read_wait != 4'd0) begin
+        read_wait <= read_wait - 4'd1;
+      end
+      read_live    <= ant_live_core && (read_wait == 4'd0);
+      fifo_restart <= ant_live_core && (read_wait == 4'd0) && !read_live && restart_due;
+      if (!ant_live_core) begin
+        restart_due <= 1'b1;
+      end else if (fifo_restart) begin
+        restart_due <= 1'b0;
+      end
     end
   end
 
-  // drop count into the core domain
+  // drop count into the core domain, read as 0 while the read side is held
   logic [15:0] drop_gray_core;
   logic [15:0] drop_count;
 
-  roslyn_sync #(.WIDTH(16)) u_drop_sync (
+  roslyn_sync #(.WIDTH(16), .STAGES(3)) u_drop_sync (
     .clk   (core_clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_core_n),
     .d     (drop_gray),
     .q     (drop_gray_core)
   );
@@ -202,6 +250,8 @@ module roslyn_ant_fifo (
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      fifo_drops <= '0;
+    end else if (!read_live || !ant_live_core) begin
       fifo_drops <= '0;
     end else begin
       fifo_drops <= drop_count;

@@ -91,7 +91,6 @@ module roslyn_eq #(
     .ant_data     (ant_data),
     .core_clk     (core_clk),
     .rst_core_n   (rst_core_sync_n),
-    .test_mode    (test_mode),
     .fifo_pop     (fifo_pop),
     .fifo_valid   (fifo_valid),
     .fifo_sos     (fifo_sos),
@@ -177,7 +176,7 @@ module roslyn_eq #(
   logic                  solve_active;
   logic [3:0]            swap;
   logic [3:0]            ptr;
-  logic [3:0]            user_tap_valid;
+  logic [3:0]            taps_in_use;
   logic [3:0]            new_taps;
   logic [3:0][9:0]       eh_cur;
   logic [3:0][27:0]      energy_cur;
@@ -243,7 +242,7 @@ module roslyn_eq #(
     .abandons         (abandons),
     .slots            (slots),
     .slot_cycles      (slot_cycles),
-    .tap_state        ({x_valid, ptr, new_taps, user_tap_valid}),
+    .tap_state        ({x_valid, ptr, new_taps, taps_in_use}),
     .restarts         (restarts)
   );
 
@@ -284,7 +283,7 @@ module roslyn_eq #(
     .solve_active    (solve_active),
     .swap            (swap),
     .ptr             (ptr),
-    .user_tap_valid  (user_tap_valid),
+    .taps_in_use     (taps_in_use),
     .new_taps        (new_taps),
     .eh_cur          (eh_cur),
     .energy_cur      (energy_cur),
@@ -343,7 +342,7 @@ module roslyn_eq #(
     .swap              (swap),
     .tap_idle          (tap_idle),
     .ptr               (ptr),
-    .tap_valid         (user_tap_valid),
+    .taps_in_use       (taps_in_use),
     .new_taps          (new_taps),
     .eh_cur            (eh_cur),
     .energy_cur        (energy_cur),

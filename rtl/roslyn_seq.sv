@@ -30,7 +30,7 @@ module roslyn_seq #(
   output logic             solve_active,
   output logic [3:0]       swap,
   input  logic [3:0]       ptr,
-  input  logic [3:0]       tap_valid,
+  input  logic [3:0]       taps_in_use,
   input  logic [3:0]       new_taps,
   input  logic [3:0][9:0]  eh_cur,
   input  logic [3:0][27:0] energy_cur,
@@ -181,7 +181,7 @@ module roslyn_seq #(
   logic [2:0] candidates;
 
   always_comb begin
-    candidate = slot_users & tap_valid;
+    candidate = slot_users & taps_in_use;
     for (int u = 0; u < 4; u++) begin
       rank[u] = '0;
       for (int v = 0; v < 4; v++) begin
@@ -210,14 +210,28 @@ module roslyn_seq #(
   assign corr_load   = diag_load_slot;
 
 
-  // oldest chip still needed: the slot start until the jobs begin, then the lowest unfinished segment
+  // oldest chip still needed, from the slot start: the slot start while the correlation reads
+  // chips; from its end until the participants are chosen, the lowest offset of the enabled
+  // users with taps in use or a complete new message, since only their segment jobs can be
+  // pending then; from the choice on, the lowest unfinished segment of the participants. With
+  // none of them no chip is needed.
   logic [12:0] oldest;
   logic        overrun;
   logic        overrun_seen;
+  logic [3:0]  with_taps;
+
+  assign with_taps = slot_users & (taps_in_use | new_taps);
 
   always_comb begin
     oldest = '0;
-    if (phase == P_JOBS) begin
+    if (phase == P_REQ || phase == P_SWAP || phase == P_ORDER) begin
+      oldest = 13'h1fff;
+      for (int u = 0; u < 4; u++) begin
+        if (with_taps[u] && 13'(slot_offset[u]) < oldest) begin
+          oldest = 13'(slot_offset[u]);
+        end
+      end
+    end else if (phase == P_SOLVE || phase == P_JOBS) begin
       oldest = 13'h1fff;
       for (int k = 0; k < CAPACITY; k++) begin
         if (3'(k) < parts && done[k] != 3'd5 && 13'(part_offset[k]) + {done[k], 9'd0} < oldest) begin

@@ -1,5 +1,7 @@
 module roslyn_sync #(
-  parameter int WIDTH = 1
+  parameter int         WIDTH       = 1,
+  parameter int         STAGES      = 2,
+  parameter logic [0:0] RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -7,19 +9,34 @@ module roslyn_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  // two stages, or three; the first stage keeps the name stage1, which stitching looks for
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= {WIDTH{RESET_VALUE}};
+      stage2 <= {WIDTH{RESET_VALUE}};
     end else begin
       stage1 <= d;
       stage2 <= stage1;
     end
   end
 
-  assign q = stage2;
+  if (STAGES == 3) begin : g_three
+    logic [WIDTH-1:0] stage3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3 <= {WIDTH{RESET_VALUE}};
+      end else begin
+        stage3 <= stage2;
+      end
+    end
+
+    assign q = stage3;
+  end else begin : g_two
+    assign q = stage2;
+  end
 
 endmodule

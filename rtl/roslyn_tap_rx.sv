@@ -17,7 +17,7 @@ module roslyn_tap_rx (
   input  logic [3:0]      swap,
 
   output logic [3:0]      ptr,
-  output logic [3:0]      user_tap_valid,
+  output logic [3:0]      taps_in_use,
   output logic [3:0]      new_taps,
   output logic [3:0][9:0] eh_cur,
   output logic [3:0][27:0] energy_cur,
@@ -232,23 +232,25 @@ module roslyn_tap_rx (
     energy <= energy_next;
   end
 
-  // per-user tap state
+  // per-user tap state: a complete message waits in the next-taps region with new_taps set,
+  // and its taps are in use from the exchange at a solve on; only the exchange writes the
+  // taps region h that the solve and the jobs read, so taps_in_use is set there and nowhere else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ptr            <= 4'd0;
-      user_tap_valid <= 4'd0;
-      new_taps       <= 4'd0;
+      ptr         <= 4'd0;
+      taps_in_use <= 4'd0;
+      new_taps    <= 4'd0;
     end else begin
       for (int u = 0; u < 4; u++) begin
         if (swap[u]) begin
-          ptr[u]      <= !ptr[u];
-          new_taps[u] <= 1'b0;
+          ptr[u]         <= !ptr[u];
+          new_taps[u]    <= 1'b0;
+          taps_in_use[u] <= 1'b1;
         end else if (s2_valid && (s2_user == 2'(u))) begin
           if (s2_header) begin
             new_taps[u] <= 1'b0;
           end else if (s2_last) begin
-            new_taps[u]       <= 1'b1;
-            user_tap_valid[u] <= 1'b1;
+            new_taps[u] <= 1'b1;
           end
         end
       end

@@ -12,6 +12,10 @@ KIT_CORNERS = {
     "fast": "ff_n40C_1v95",
 }
 
+# slew limit on the SRAM address and write-mask pins in the flow's views (specification,
+# section Constraints); sign-off holds them to the constraints' design-wide limit
+SRAM_PIN_SLEW_NS = 0.75
+
 SRAM_MACROS = [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8",
@@ -129,8 +133,8 @@ def corner_ratios(lib_dir, log):
     return ratios
 
 
-def strip_slew_limits(source, target):
-    """Copy a Liberty file without the max_transition of its pins; returns the buses and pins that had one."""
+def limit_slew(source, target, limit):
+    """Copy a Liberty file with the max_transition of its pins set to limit; returns the buses and pins that had one."""
     limited = []
     group = None
     kept = []
@@ -139,9 +143,10 @@ def strip_slew_limits(source, target):
             opened = re.match(r"\s*(bus|pin)\s*\(\s*([\w\[\]:]+)\s*\)\s*\{", line)
             if opened:
                 group = opened.group(2)
-            if group and re.match(r"\s*max_transition\s*:", line):
+            found = re.match(r"(\s*max_transition\s*:\s*)[0-9.eE+-]+(\s*;.*)", line, re.S)
+            if group and found:
                 limited.append(group)
-                continue
+                line = f"{found.group(1)}{limit}{found.group(2)}"
             kept.append(line)
     with open(target, "w") as out:
         out.writelines(kept)
@@ -190,20 +195,22 @@ def main():
             sys.exit(f"setup: no cell matches {pattern.pattern}")
         write_lines(os.path.join(options.lists, file_name), f"{GENERATED}\n# {meaning}", chosen)
 
-    # sram views without the input slew limit
+    # sram views with the input slew limit that the flow meets: the kit's 0.04 ns, which no
+    # cell of the kit drives, becomes SRAM_PIN_SLEW_NS, so that repair holds the nets that
+    # drive those pins alone to it
     slew_pins = []
     sram_libs = []
     for macro in SRAM_MACROS:
         source = os.path.join(srams, "lib", f"{macro}_TT_1p8V_25C.lib")
         target = os.path.abspath(os.path.join(options.build, "lib", os.path.basename(source)))
-        limited = strip_slew_limits(source, target)
+        limited = limit_slew(source, target, SRAM_PIN_SLEW_NS)
         if not limited:
-            sys.exit(f"setup: {source} has no pin slew limit to remove")
+            sys.exit(f"setup: {source} has no pin slew limit to set")
         sram_libs.append(target)
         for bus in limited:
             slew_pins += [f"{macro}/{bit}" for bit in bus_bits(source, bus)]
     write_lines(os.path.join(options.lists, "sram_slew_pins.txt"),
-                f"{GENERATED}\n# SRAM input pins whose 0.04 ns max_transition is removed from the flow's views",
+                f"{GENERATED}\n# SRAM input pins whose 0.04 ns max_transition is {SRAM_PIN_SLEW_NS} ns in the flow's views",
                 slew_pins)
 
     # sram corner derates
