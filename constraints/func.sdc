@@ -47,10 +47,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM views used by the flow lose their 0.04 ns input slew limit, which no cell meets.
-# The block-wide limit is the kit's own 1.5 ns at the slow corner, and it takes the SRAM
-# pins' place too. Half of it (0.75 ns) made placement insert about 8,400 slew buffers
-# and left the repaired placement 0.44 ns further from timing closure (runs r21 and r23).
+# The block-wide limit is the kit's own 1.5 ns at the slow corner. A design-wide 0.75 ns
+# made placement insert about 8,400 slew buffers and left the repaired placement 0.44 ns
+# further from timing closure (runs r21 and r23). The SRAM address and mask pins, whose
+# 0.04 ns in the kit's views no cell meets, are held to 0.75 ns by the flow's own views
+# instead, since a limit here reaches only ports, clocks and the whole design.
 set_max_transition 1.5 [current_design]
 
 set core [at_mean_arrival core_clk]

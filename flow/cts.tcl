@@ -322,7 +322,8 @@ puts "cts: [llength $clock_cells] clock cells held in place"
 
 # electrical repair
 # the scan chains are stitched after placement, and their wires on register outputs leave
-# about 1,000 pins over the 0.75 ns slew limit, some at 10 ns
+# about 1,000 pins over the slew limit (1.5 ns, 0.75 ns at the SRAM address and mask pins),
+# some at 10 ns
 set step [clock seconds]
 set cells_before [llength [$block getInsts]]
 estimate_parasitics -placement
