@@ -81,17 +81,17 @@ built yet is named as such.
        can start a slot on a stale sos. ``rst_core_n`` alone shows 13 words
        in an 8-entry FIFO.
      - causes rework
-     - The FIFO is reset as a unit. Each reset is synchronised into the other
-       domain, both pointers and synchronisers are held at zero until both
-       sides are out of reset, and the core waits for the first sos written
-       after the reset.
+     - Each half of the FIFO is cleared by its own domain's reset and held
+       at its own clock edges by the other domain's synchronised reset, and
+       the core waits for the first sos written after the reset.
      - reset_core, reset_ant
    * - R7
      - After reset the first solve reads x, and a user without taps uses h,
        from words never written. Simulation shows X, and silicon takes random
        taps that can rank the user first.
      - causes rework
-     - Tap-valid flag per user, cleared by reset. A user without it is neither
+     - A flag per user that marks taps in use, set when a solve takes a
+       complete message and cleared by reset. A user without it is neither
        filtered nor cancelled, and the first solve after reset starts from
        x = 0.
      - no_taps, and the four-state simulation ``make four-state``, in which

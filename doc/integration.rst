@@ -30,9 +30,9 @@ Clocks
      - 20 MHz
      - every clock port at 50 ns during scan shift
 
-Both clocks must run while a reset is released, because each release passes
-through two-flop synchronisers, and the antenna FIFO opens only after both
-sides have seen both releases.
+Both clocks must run during a reset and its release, because each release
+passes through two-flop synchronisers, and each half of the antenna FIFO
+sees the other domain's reset only at edges of its own clock.
 
 The block makes its register clock, ``axi_clk`` at 40 MHz, from ``core_clk``
 with a clock gate, and does not export it. It exports its phase instead.
@@ -65,10 +65,10 @@ or over a longer interval. A transfer in flight when the core is reset gets
 no response, so a master that is not reset waits for it forever.
 
 The channel estimator need not be reset with the core. After a core reset
-the block discards tap words until a header marked by ``tap_first``, and every
-user's tap-valid bit is clear, so each user needs a complete message before
-it takes part again. Soft symbols in the block's output queue are lost at a
-core reset.
+the block discards tap words until a header marked by ``tap_first``, and no
+user has taps in use, so each user takes part again only after a complete
+message and a solve that takes it into use. Soft symbols in the block's
+output queue are lost at a core reset.
 
 After a core reset, software writes the user registers, CG_ITER, DIAG_LOAD and
 SLOT_NUM, and then CTRL = 0x3. CTRL resets to 0x2, and writing 0x1 to start

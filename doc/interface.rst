@@ -394,9 +394,11 @@ nothing, and any other strobe writes the whole word.
 The slave takes the write address and the write data in either order. It
 performs the write in the ``axi_clk`` cycle after it holds both, and raises
 ``axi_bvalid`` at the edge that ends that cycle, the edge at which the
-register takes its new value. A further write waits until the response has
-been taken. Read data is captured at the read-address handshake, and
-``axi_rvalid`` follows at the next edge. One read is outstanding at a time,
+register takes its new value. The slave may take the address and data of a
+further write while ``axi_bvalid`` is high, and performs that write in the
+``axi_clk`` cycle after the response is taken. ``axi_rdata`` and
+``axi_rvalid`` are registered at the edge of the read-address handshake, so
+the master samples both at the next edge. One read is outstanding at a time,
 and ``axi_arready`` is low while ``axi_rvalid`` is high. A read whose address
 is taken at or before the edge that raises ``axi_bvalid`` of a write to the
 same register therefore returns the value before the write.
@@ -494,7 +496,8 @@ Global registers
      - RO
      - 0x00000000
      - [16:0] core cycles of the last completed slot, from the start of its
-       correlation job to its last write-back
+       correlation job to its last write-back. The count wraps modulo
+       2^17 (a slot of 135,035 cycles reads 3,963).
    * - 0x034
      - TAP_STATE
      - RO
@@ -589,10 +592,12 @@ few cycles after it.
      - meaning, bit u for user u
    * - 3:0
      - tap_valid
-     - a complete tap message has arrived since reset
+     - taps in use: a solve has taken a complete tap message of the user
+       since the core reset
    * - 7:4
      - new_taps
-     - a complete tap message waits for the next solve
+     - a complete tap message waits in the next-taps region for the next
+       solve
    * - 11:8
      - ptr
      - pointer bit of the user-state regions
@@ -695,8 +700,8 @@ Where requests meet
        SLOT_NUM then holds it plus 1 modulo 15, or the slot takes the old
        number and SLOT_NUM holds the written one.
    * - CTRL.run cleared during a slot
-     - The slot completes. No slot begins after it, and a remembered sos is
-       discarded.
+     - The slot completes, and a remembered sos begins the next slot only if
+       CTRL.run is 1 when the slot ends.
    * - ``ant_sos`` while a slot is in progress
      - The latest such sos is remembered and begins the next slot when the
        current one ends, if CTRL.run is 1 then.
@@ -709,14 +714,17 @@ Where requests meet
        every write-back of that reconvolution is in the bank, so it reads the
        cancelled chip.
    * - tap message in progress when a solve is due
-     - The solve waits until the message ends. A message that receives no
-       word in 64 consecutive cycles while the solve waits is abandoned in
-       the 65th (STATUS.tap_abandoned, ABANDONS). The solve then runs, the
-       user keeps its previous taps, and the remaining words up to the next
-       header are accepted after the solve and discarded.
+     - The solve waits until the message ends. A message that stalls while
+       the solve waits is abandoned after the time-out given in the
+       Roslyn-EQ Specification, section Tap messages (STATUS.tap_abandoned,
+       ABANDONS). The solve then runs, the user keeps its previous taps,
+       and the remaining words up to the next header are accepted after the
+       solve and discarded.
    * - tap header while a message is in progress
      - The new header starts a new message. The unfinished one is discarded
-       without being counted, and its user keeps the taps in use.
+       without being counted, and its user keeps any taps in use. A complete
+       message that waited for that user was already discarded by the
+       unfinished message's header.
    * - second complete message for a user before a solve
      - The later message replaces the earlier one.
    * - tap word without ``tap_first`` while no message is open
@@ -732,7 +740,8 @@ Where requests meet
        high. A transfer in flight at the reset gets no response.
    * - antenna sample during a reset of either domain
      - The sample is dropped. It is counted in FIFO_DROPS unless the antenna
-       domain itself is in reset.
+       domain itself is in reset. The sample taken at the last ``ant_clk``
+       edge before ``rst_core_n`` falls is dropped and counted as well.
    * - ``ant_sos`` in the first ``ant_clk`` cycles after ``rst_ant_n`` rises
      - It is honoured only at or after the first accepting edge, as defined
        in the Roslyn-EQ Specification, section Resets. An earlier sos is lost

@@ -263,17 +263,25 @@ A tap message is a header word, marked by ``tap_first``, that carries the user
 number and the tap exponent, followed by 16 tap words (antenna 0 taps 0 to 7,
 then antenna 1 taps 0 to 7). The tap receiver writes the words into the
 user's next-taps region of the user-state memory and, on the 16th word, sets
-the user's tap-valid and new-taps bits and keeps the exponent and the tap
-energy. A new header for a user clears its new-taps bit. A user's taps
-change only at the start of a solve, and only when its new-taps bit is set.
+the user's new-taps bit and keeps the exponent and the tap energy. A later
+header for the user clears the bit, because the new message's words
+overwrite the region. A user's taps change only at the start of a solve, and
+only when its new-taps bit is set. The exchange then clears the new-taps bit
+and sets the user's taps-in-use bit (TAP_STATE.tap_valid), which only a core
+reset clears. A user takes part in a slot only with taps in use, and it
+keeps them when a later message is cut or abandoned. A user whose only
+complete message since the reset is followed by a header for it before any
+solve therefore has no taps in use until a later message completes and a
+solve takes it.
 
 A solve never starts in the middle of a message. The sequencer asks for the
 solve, and the tap receiver grants it when no message is in progress, or when
 the message in progress ends. ``tap_ready`` falls in the cycle after the
 message's last word and stays low until the solve ends. The grant follows
 about 3 cycles after the last word, once the word has been written and its
-energy added. A message that receives no word in 64 consecutive cycles while
-a solve is waiting is abandoned in the 65th (see Error behaviour).
+energy added. A message that receives no word in 65 consecutive cycles while
+a solve is waiting is abandoned in the 65th, and ``tap_ready`` is low from
+the next cycle (see Error behaviour).
 
 Numerics
 ========
@@ -515,8 +523,8 @@ previous slot is in the buffer. The solve follows it:
    it.
 #. Every user with its new-taps bit set exchanges its tap and
    search-direction regions, and takes the new exponent and energy.
-#. The participants are the enabled users (USER_CTRL.enable) with tap-valid
-   set, up to the capacity, the strongest first by the key above. Every
+#. The participants are the enabled users (USER_CTRL.enable) with taps in
+   use, up to the capacity, the strongest first by the key above. Every
    enabled user that does not take part, for lack of taps or of capacity, adds
    one to SKIPPED.
 #. Each participant is solved, in power order. The lanes and the CG datapath
@@ -559,8 +567,9 @@ start of the slot's correlation job to its last write-back, or to the end of
 the solve for a slot without participants.
 
 A participant's rebuilt-chip history carries into segment 0 of the next slot
-only when the user completed segment 4 of the slot just before it. Otherwise
-the history is cleared at its segment 0.
+only when the user completed segment 4 of the slot just before it, whatever
+chips lie between the two slots (after an sos that began no slot, or at
+another sos spacing). Otherwise the history is cleared at its segment 0.
 
 CTRL.run = 0 stops new slots from beginning. A slot in progress completes.
 
@@ -605,7 +614,7 @@ Memories
      - sos flag and antenna word
    * - exponents and flags
      - flip-flops
-     - eh, ex, er, ep (10-bit signed), tap-valid, new-taps, pointer and
+     - eh, ex, er, ep (10-bit signed), taps-in-use, new-taps, pointer and
        x_valid of each user, and the exponent and energy of its next taps
    * - correlation store
      - flip-flops
@@ -812,10 +821,16 @@ three when the release falls close to an edge. ``rst_core_sync_n`` serves the
 ``axi_clk`` flip-flops as well. In ``test_mode`` the synchronisers are
 bypassed and the reset inputs act directly.
 
-The antenna FIFO is reset as a unit. Each domain's reset is synchronised into
-the other domain, and both pointers and both pointer synchronisers are held
-at zero until both sides are out of reset. The storage is not reset. A reset
-of either domain therefore empties the FIFO, and a sample that arrives while
+Each domain's own reset clears its half of the antenna FIFO at once. The
+other domain's reset reaches a half only through a synchroniser (see
+Crossings), so the half is cleared and held, and later released, at edges of
+its own clock. The pointers and the drop count cross with one flip-flop more
+than that reset, so a half is held before the other half's cleared pointer
+can reach it. After the core's own reset the read side waits nine
+``core_clk`` cycles before it reads. After its own reset, or a hold for a
+core reset, the write side treats the FIFO as not full for seven ``ant_clk``
+edges, because the FIFO starts empty. The storage is not reset. A reset of
+either domain therefore empties the FIFO, and a sample that arrives while
 its write side is held is dropped.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -831,7 +846,7 @@ While ``rst_core_n`` is low and ``rst_ant_n`` stays high:
 * Every register returns to its reset value. CTRL.run is 0,
   CTRL.pt_enable is 1, and the status bits and every counter except
   FIFO_DROPS are 0.
-* The tap receiver clears tap-valid, new-taps and the pointer bit of every
+* The tap receiver clears taps-in-use, new-taps and the pointer bit of every
   user, and after the reset discards tap words until a word marked by
   ``tap_first``. A message interrupted by the reset is lost.
 * The engine clears the slot state and the x_valid bit and history of every
@@ -853,8 +868,9 @@ While ``rst_core_n`` is low and ``rst_ant_n`` stays high:
 
 The core domain leaves reset two ``core_clk`` edges after ``rst_core_n``
 rises. The first sample that the FIFO accepts is the one at the third rising
-``ant_clk`` edge after that release. The samples at the first two edges are
-dropped and counted.
+``ant_clk`` edge after the core domain has left reset and run one
+``core_clk`` cycle, the fourth to sixth edge after ``rst_core_n`` rises.
+Samples at earlier edges are dropped and counted.
 
 Antenna reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -862,20 +878,20 @@ Antenna reset alone
 While ``rst_ant_n`` is low and ``rst_core_n`` stays high:
 
 * The antenna input register, the FIFO write side and the drop counter are
-  reset, and FIFO_DROPS reads 0 once the cleared count has crossed into the
-  core domain. Samples that arrive while the counter itself is in reset are
-  not counted.
-* The FIFO is emptied as a unit, and its read side in the core domain is
-  held in reset too. A slot in progress waits for chips.
+  reset. Samples that arrive while the counter itself is in reset are not
+  counted.
+* The FIFO is emptied. Its read side is cleared and held at ``core_clk``
+  edges once the reset has crossed into the core domain, and FIFO_DROPS
+  reads 0 while it is held. A slot in progress waits for chips.
 * Registers, taps, weights and x_valid are kept.
 
-When the release of the antenna reset reaches the core side, the core side
-receives a restart. The slot in progress is dropped as in an overrun, but
-counted in RESTARTS and STATUS.restart instead of OVERRUNS, and the writer
-discards chips until the first sos chip that the FIFO accepts after the
-reset. A restart without a slot in progress is not counted. The dropped slot
-has used its number, so SLOT_NUM must be written again when the next slot's
-position in the frame matters.
+When the antenna domain's delayed release has crossed into the core side,
+the core side receives a restart. The slot in progress is dropped as in an
+overrun, but counted in RESTARTS and STATUS.restart instead of OVERRUNS, and
+the writer discards chips until the first sos chip that the FIFO accepts
+after the reset. A restart without a slot in progress is not counted. The
+dropped slot has used its number, so SLOT_NUM must be written again when the
+next slot's position in the frame matters.
 
 The first sample that the FIFO accepts is the one at the third rising
 ``ant_clk`` edge after ``rst_ant_n`` rises. The samples at the first two
@@ -901,20 +917,23 @@ Crossings
      - method
    * - FIFO write pointer, Gray code
      - ant to core
-     - ``roslyn_sync``, two flip-flops
+     - ``roslyn_sync``, three flip-flops
    * - FIFO read pointer, Gray code
      - core to ant
-     - ``roslyn_sync``, two flip-flops
+     - ``roslyn_sync``, three flip-flops
    * - FIFO data words
      - ant to core
      - read under the synchronised write pointer, with no logic besides the
        word select
    * - drop counter, Gray code
      - ant to core
-     - ``roslyn_sync``, two flip-flops
+     - ``roslyn_sync``, three flip-flops
    * - antenna reset into the core side, core reset into the antenna side
      - both
-     - two-flop synchronisers
+     - ``roslyn_sync``, two flip-flops. The core domain exports its reset
+       with the release one ``core_clk`` edge late and the antenna domain
+       two ``ant_clk`` edges late, so that the other side never misses a
+       short reset.
    * - ``rst_core_n``, ``rst_ant_n``
      - asynchronous inputs
      - ``roslyn_reset_sync``
@@ -1648,12 +1667,17 @@ as one wherever it is reported.
      - 0.473 to 0.824
 
 A late figure only grows and an early one only shrinks, so the derate never
-helps a check. The macro views ask for a 0.04 ns input slew on their address
-and mask pins, which no cell of the kit drives. The constraints set the
-block-wide limit there instead, the kit's own 1.5 ns at the slow corner. A
-limit of half that (0.75 ns) made placement insert about 8,400 slew buffers,
-against 3,400 at 1.5 ns, and the repaired placement missed timing by
-1.45 ns against 1.01 ns (runs r21 and r23).
+helps a check. The kit's SRAM views ask for a 0.04 ns input slew on the
+address and write-mask pins (``addr0``, ``addr1``, ``wmask0``), which no cell
+of the kit drives. The constraints set a maximum transition of 1.5 ns on the
+whole design in both modes (``set_max_transition 1.5``). The flow's copies of
+the SRAM views set 0.75 ns on exactly those pins, so repair holds the nets
+that drive them to 0.75 ns, and sign-off holds them to the constraints'
+1.5 ns under a listed exception. ``make check-sram-slew`` reads their slews
+on the routed database against 0.75 ns. A block-wide limit of 0.75 ns made
+placement insert about 8,400 slew buffers, against 3,400 at 1.5 ns, and the
+repaired placement missed timing by 1.45 ns against 1.01 ns (runs r21 and
+r23).
 
 Stage margins
 -------------
@@ -1698,13 +1722,21 @@ Error behaviour
    * - overrun
      - W - oldest_needed > 4,096 at any time, where oldest_needed is the
        lowest chip that a pending or running job of the slot still reads or
-       writes. The slot is dropped one cycle later. A running pass stops at
-       once, and write-backs already issued may complete. A solve in
-       progress runs to its end and keeps its results. Pending jobs are
-       cancelled, and the participants' histories are cleared. The next
-       slot begins at the first sos after the drop, and an sos remembered
-       before it is discarded, so no chip touched by a late write-back is
-       used.
+       writes. Until the correlation ends it is the slot start S. From then
+       until the participants are chosen it is S plus the lowest
+       USER_OFFSET of the enabled users with taps in use or a complete new
+       message, because only their segment jobs can be pending, and with no
+       such user no chip is needed. From the choice on it is the first chip
+       of the participants' lowest unfinished segment. The slot is dropped
+       one cycle later. A running pass stops at once, and write-backs
+       already issued may complete. A solve in progress runs to its end and
+       keeps its results, and the slot stays in progress until it ends
+       (STATUS.slot_busy, solve_active and tap_hold stay 1). Pending jobs
+       are cancelled, and the participants' histories are cleared. An sos
+       remembered before the drop is discarded, so no chip touched by a late
+       write-back is used. The next slot begins at the first sos after the
+       drop. An sos that arrives while the solve still runs is remembered and
+       begins the next slot when the solve ends.
      - STATUS.overrun (sticky), OVERRUNS
    * - antenna restart
      - an antenna-domain reset while the core runs. When the reset ends,
@@ -1724,11 +1756,10 @@ Error behaviour
      - FIFO_DROPS, STATUS.fifo_drop (set whenever FIFO_DROPS changes to a
        value other than 0)
    * - abandoned tap message
-     - a message that receives no word in 64 consecutive cycles while a
-       solve waits is abandoned in the 65th. The solve proceeds, the user
-       keeps its previous taps (its new-taps bit stays 0), and the rest of
-       the message, up to the next header, is accepted after the solve and
-       discarded.
+     - a message that stalls while a solve waits (see Tap messages) is
+       abandoned. The solve proceeds, the user keeps its previous taps (its
+       new-taps bit stays 0), and the rest of the message, up to the next
+       header, is accepted after the solve and discarded.
      - STATUS.tap_abandoned (sticky), ABANDONS
    * - unexpected tap word
      - a word without ``tap_first`` while no message is open is accepted and
@@ -1736,12 +1767,13 @@ Error behaviour
        without effect and starts a new one. Neither is counted.
      - nothing
    * - missing taps
-     - an enabled user without tap-valid is neither solved, filtered nor
-       cancelled. No job reads its unwritten memory words.
+     - an enabled user without taps in use (see Tap messages) is neither
+       solved, filtered nor cancelled, and no job reads its taps region.
      - SKIPPED, TAP_STATE
    * - capacity exceeded
-     - enabled users with taps beyond the capacity, the weakest by the key,
-       are skipped for the slot. Their history is cleared for the next slot.
+     - enabled users with taps in use beyond the capacity, the weakest by
+       the key, are skipped for the slot. Their history is cleared for the
+       next slot.
      - SKIPPED
    * - output stall
      - the soft-symbol queue fills and the filter pass waits. A long stall
