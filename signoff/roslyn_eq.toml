@@ -37,13 +37,14 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAM views ask for a 0.04 ns input slew on address and mask pins, which no cell of the kit drives; the constraints set 0.75 ns there, as on every other pin"
+reason = "the SRAM views ask for a 0.04 ns input slew on address and mask pins, which no cell of the kit drives; sign-off holds them to the constraints' 1.5 ns, since an SDC limit reaches only ports, clocks and the whole design, and the flow's views hold them to 0.75 ns, which make check-sram-slew reads on the routed database"
 
 # clock-domain crossings of the antenna FIFO
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.wr_gray[*]_reg", "u_fifo.wr_bin[3]_reg", "u_fifo.rd_gray[*]_reg", "u_fifo.rd_bin[3]_reg", "u_fifo.drop_gray[*]_reg", "u_fifo.drop_bin[15]_reg"]
-reason = "Gray-coded write and read pointers and drop count, each bit through a two-flop roslyn_sync; synthesis keeps the top bit of each count once, for its binary and Gray forms"
+stages = 3
+reason = "Gray-coded write and read pointers and drop count, each bit through a three-flop roslyn_sync, one more than the other domain's reset; synthesis keeps the top bit of each count once, for its binary and Gray forms"
 
 [[crossing]]
 scheme = "reset"
@@ -58,9 +59,10 @@ to = ["u_rst_ant.stage1_reg", "u_rst_ant.stage2_reg"]
 reason = "asynchronous reset input, released through its own roslyn_reset_sync"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rst_ant.stage2_reg", "u_rst_core.stage2_reg"]
-reason = "each domain's synchronised reset is synchronised again into the other domain, so that the FIFO is reset as a unit"
+scheme = "synchroniser"
+from = ["u_fifo.ant_up[1]_reg", "u_fifo.core_up_reg"]
+to = ["u_fifo.u_ant_in_core.stage1_reg", "u_fifo.u_core_in_ant.stage1_reg"]
+reason = "each domain's synchronised reset, exported with a late release, is synchronised again into the other domain, which clears and holds its half of the FIFO at its own edges, so that the FIFO is reset as a unit"
 
 [[crossing]]
 scheme = "qualified"
