@@ -2,6 +2,7 @@ PHYSCHECKS ?= build/physchecks
 
 
 .PHONY: check-placed check-placed-fault check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault check-clock-routed check-pt-bus-routed
+.PHONY: check-sram-slew check-sram-slew-fault
 
 # Fault runs of the floorplan check outside CI, one faulty database each; check-placed-faults
 # runs them all, with the turned bank of CI.
@@ -44,6 +45,27 @@ check-clock-routed: finish
 
 check-pt-bus-routed: finish
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) flow/check_pt_bus.tcl
+
+# The slew at every live SRAM address and mask pin, in both modes at every corner, on the
+# routed database with extracted parasitics.
+check-sram-slew: finish
+	SRAM_SLEW_PARASITICS=extracted CHECK_DB=$(FLOW)/final.odb $(OPENROAD) flow/check_sram_slew.tcl
+
+# The same check with 1 pF on the net of one live addr0 pin, which must be the worst pin
+# that it rejects.
+check-sram-slew-fault: finish
+	@mkdir -p $(PHYSCHECKS)
+	@if SRAM_SLEW_PARASITICS=extracted SRAM_SLEW_FAULT_LOAD=1.0 CHECK_DB=$(FLOW)/final.odb $(OPENROAD) flow/check_sram_slew.tcl \
+		> $(PHYSCHECKS)/sram_slew_fault.log 2>&1; then \
+		echo "$@: the check passed a 1 pF load on an addr0 net"; exit 1; \
+	fi; \
+	pin=$$(sed -n 's/^fault: .*, which drives //p' $(PHYSCHECKS)/sram_slew_fault.log); \
+	if [ -n "$$pin" ] && grep "^check_sram_slew: FAIL, " $(PHYSCHECKS)/sram_slew_fault.log | grep -q -F "worst $$pin "; then \
+		grep -E "^(fault|check_sram_slew: FAIL)" $(PHYSCHECKS)/sram_slew_fault.log; \
+		echo "$@: the loaded addr0 net was rejected"; \
+	else \
+		tail -n 20 $(PHYSCHECKS)/sram_slew_fault.log; echo "$@: the check failed for another reason"; exit 1; \
+	fi
 
 # Faulty databases, written under $(PHYSCHECKS) from the database in SOURCE_DB.
 # crowded pocket: 100,000 um2 of lane cells moved into the pocket below the east bank
