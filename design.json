@@ -76,12 +76,12 @@
    "+test=backpressure",
    "+test=offsets",
    "+test=codes",
-   "+test=no_taps",
    "+test=tap_cut",
-   "+test=reset_core",
-   "+test=reset_ant",
+   "+test=tap_unused",
+   "+test=reset",
    "+test=axi",
    "+test=overrun",
+   "+test=overrun_solve",
    "+test=ties",
    "+test=range"
   ]

@@ -12,8 +12,8 @@ against the kit's macro abstracts, after the routed runs r10 to r16b had
 shown that the first floorplan could not close.
 
 Covering runs are the testbench runs (workload, backpressure, offsets,
-codes, tap_cut, no_taps, ties, range, reset_core, reset_ant, axi and
-overrun) and the flow runs r01 to r04, the synthesis and placement runs
+codes, tap_cut, tap_unused, reset, axi, overrun, overrun_solve, ties and
+range) and the flow runs r01 to r04, the synthesis and placement runs
 of the full design recorded in the runs folder. A check whose run is not
 built yet is named as such.
 
@@ -84,7 +84,7 @@ built yet is named as such.
      - Each half of the FIFO is cleared by its own domain's reset and held
        at its own clock edges by the other domain's synchronised reset, and
        the core waits for the first sos written after the reset.
-     - reset_core, reset_ant
+     - reset
    * - R7
      - After reset the first solve reads x, and a user without taps uses h,
        from words never written. Simulation shows X, and silicon takes random
@@ -94,7 +94,7 @@ built yet is named as such.
        complete message and cleared by reset. A user without it is neither
        filtered nor cancelled, and the first solve after reset starts from
        x = 0.
-     - no_taps, and the four-state simulation ``make four-state``, in which
+     - tap_unused, and the four-state simulation ``make four-state``, in which
        every control output is known from the first cycle after reset.
    * - R8
      - The centre position of the ring is 284,500 um2, of which the user-state
@@ -123,16 +123,15 @@ built yet is named as such.
      - minor
      - The AXI master must be reset with the core, as the integration notes
        state.
-     - reset_core (ready low in reset, a read in the first cycle after it)
+     - reset (ready low in reset, a read in the first cycle after it)
    * - L3
      - With six lanes and four enabled users with taps, the plan did not say
        which user is left out.
      - minor
      - The strongest users up to the capacity take part, and the others are
        skipped and counted in SKIPPED.
-     - no_taps (SKIPPED count), reset_core and reset_ant (four users with
-       taps, the weakest skipped and counted, the other three compared word
-       for word)
+     - tap_unused (SKIPPED count), reset (four users with taps, the
+       weakest skipped and counted, the other three compared word for word)
    * - L4
      - An ``ant_sos`` in the first cycles after ``rst_ant_n`` ends can fall
        inside the reset synchronisation and be missed, losing a slot without
@@ -140,7 +139,7 @@ built yet is named as such.
      - minor
      - The specification names the first ``ant_clk`` edge whose sample is
        accepted, and so the first sos honoured.
-     - reset_ant (sos in the first cycle after release)
+     - reset (sos in the first cycle after the antenna reset's release)
    * - S1
      - A core reset in the middle of a tap message. The channel estimator is
        not reset and continues the message, and the receiver takes a tap word
@@ -148,7 +147,7 @@ built yet is named as such.
      - causes rework
      - Headers are marked by the ``tap_first`` port. After reset the receiver
        discards words until a marked header.
-     - reset_core (continues the interrupted message after the reset)
+     - reset (continues the interrupted message after the core reset)
    * - S2
      - A 10% derate on typical-only SRAM models does not cover the slow
        corner, where the kit's standard cells are slower than typical by far

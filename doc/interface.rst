@@ -740,8 +740,11 @@ Where requests meet
        high. A transfer in flight at the reset gets no response.
    * - antenna sample during a reset of either domain
      - The sample is dropped. It is counted in FIFO_DROPS unless the antenna
-       domain itself is in reset. The sample taken at the last ``ant_clk``
-       edge before ``rst_core_n`` falls is dropped and counted as well.
+       domain itself is in reset. A core reset reaches the antenna domain
+       two or three ``ant_clk`` edges after ``rst_core_n`` falls. The samples
+       taken at the last edge before the fall and at the edges before the
+       reset arrives are accepted and then emptied out with the FIFO,
+       without being counted.
    * - ``ant_sos`` in the first ``ant_clk`` cycles after ``rst_ant_n`` rises
      - It is honoured only at or after the first accepting edge, as defined
        in the Roslyn-EQ Specification, section Resets. An earlier sos is lost

@@ -856,8 +856,11 @@ While ``rst_core_n`` is low and ``rst_ant_n`` stays high:
 * The chip counter W returns to 0, and the writer discards chips until the
   first sos chip. The buffer and the user-state memory keep their contents,
   which are not used until they are written again.
-* The FIFO is held empty. Samples that arrive are dropped and counted by
-  the antenna domain, which keeps the count. FIFO_DROPS reads 0 during the
+* The FIFO is emptied and held empty once the reset has crossed into the
+  antenna domain, two or three ``ant_clk`` edges after ``rst_core_n``
+  falls. Samples accepted before then are lost with the FIFO's contents.
+  Later samples are dropped and counted by the antenna domain, which keeps
+  the count. FIFO_DROPS reads 0 during the
   reset and shows the kept count again a few cycles after it, and
   STATUS.fifo_drop then sets if that count is not 0.
 * ``axi_clk`` stops and ``axi_phase`` is low, because ``axi_toggle`` is held

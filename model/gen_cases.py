@@ -15,6 +15,7 @@ CHECK_SLOT = [model.REG_STATUS, model.REG_SKIPPED, model.REG_OVERRUNS, model.REG
               model.REG_SLOTS, model.REG_TAP_STATE, model.REG_RESTARTS, model.REG_SLOT_NUM]
 
 TWO_SF4 = [(2, 1, 0, 96), (2, 1, 1, 96)]
+ONE_SF4 = [(2, 1, 0, 96)]
 CATEGORY6 = [(1, 1, 0, 80), (1, 1, 1, 80), (2, 1, 0, 56), (2, 1, 1, 56)]
 SINGLE_SF256 = [(8, 64, 0, 112)]
 
@@ -22,15 +23,13 @@ SINGLE_SF256 = [(8, 64, 0, 112)]
 # transmitters
 
 class User:
-    def __init__(self, number, offset, level, codes, dpcch_gain=32, enable=True,
-                 send_taps=True, drift=0.0):
+    def __init__(self, number, offset, level, codes, dpcch_gain=32, enable=True, drift=0.0):
         self.number = number
         self.offset = offset
         self.level = level
         self.codes = codes
         self.dpcch_gain = dpcch_gain
         self.enable = enable
-        self.send_taps = send_taps
         self.drift = drift
         self.scrambling = None
         self.channels = []
@@ -167,7 +166,9 @@ def slot_sequence(rng, user, slot_num):
     return chips, bits
 
 
-def received_region(rng, users, start, length, index, slot_num, noise):
+def received_region(rng, users, start, length, index, slot_num, noise, lead=0):
+    start -= lead
+    length += lead
     samples = [[complex(rng.gauss(0, noise), rng.gauss(0, noise)) for _ in range(length)]
                for _ in range(2)]
     for user in users:
@@ -176,7 +177,7 @@ def received_region(rng, users, start, length, index, slot_num, noise):
         for j in (index - 1, index, index + 1):
             if j not in user.sequences:
                 user.sequences[j] = slot_sequence(rng, user, (slot_num + j - index) % model.SLOTS_PER_FRAME)
-            base = start + user.offset + model.SLOT_CHIPS * (j - index)
+            base = start + lead + user.offset + model.SLOT_CHIPS * (j - index)
             for c, value in enumerate(user.sequences[j][0]):
                 sent[base + c] = value
         for n in range(length):
@@ -302,19 +303,19 @@ class Scenario:
     def taps(self, index, numbers=None):
         words = []
         for user in self.users:
-            if not user.send_taps or (numbers is not None and user.number not in numbers):
+            if numbers is not None and user.number not in numbers:
                 continue
             mantissas, eh = quantise_taps(user.channels[index])
             words += tap_message(user.number, mantissas, eh)
         return words
 
-    def chips(self, index):
-        length = model.SLOT_CHIPS + self.tail
+    def chips(self, index, length=None, lead=0):
+        length = length or model.SLOT_CHIPS + self.tail
         words, clipped = received_region(self.case.rng, self.users, self.starts[index], length,
                                          index, (self.slot_num + index) % model.SLOTS_PER_FRAME,
-                                         self.noise)
+                                         self.noise, lead)
         self.clipped += clipped
-        return [(1 if n == 0 else 0, w) for n, w in enumerate(words)]
+        return [(1 if n == lead else 0, w) for n, w in enumerate(words)]
 
 
 # cases
@@ -360,12 +361,24 @@ def case_tap_cut():
     return case, scenario
 
 
-def case_no_taps():
-    case = Case("no_taps", 105)
-    users = [User(0, 0, 28, TWO_SF4), User(1, 333, 18, TWO_SF4, send_taps=False),
-             User(2, 600, 14, TWO_SF4)]
-    scenario = Scenario(case, users, diag_load=4000, cg_iter=3)
-    case.phase(scenario.taps(0), scenario.chips(0))
+def case_tap_unused():
+    case = Case("tap_unused", 105)
+    users = [User(0, 0, 22, ONE_SF4), User(1, 200, 16, TWO_SF4, enable=False),
+             User(2, 600, 14, TWO_SF4), User(3, 333, 18, TWO_SF4)]
+    scenario = Scenario(case, users, slots=2, diag_load=4000, cg_iter=3)
+
+    # slot 1: user 0's only complete message is cut by its next header, user 3 has no taps yet
+    message = scenario.taps(0, numbers=(0,))
+    case.phase(message + message[:4] + scenario.taps(0, numbers=(1, 2)), scenario.chips(0))
+
+    # slot 2: a complete message, then a header whose message is abandoned at the solve
+    message = scenario.taps(1, numbers=(0,))
+    case.phase(message + scenario.taps(1, numbers=(2, 3)) + message[:6], scenario.chips(1),
+               after_solve=message[6:])
+
+    orders = [trace["order"] for trace in case.engine.trace]
+    assert orders == [[2], [3, 2]], orders
+    assert not any(job["user"] == 0 for trace in case.engine.trace for job in trace["jobs"])
     case.read(CHECK_SLOT)
     return case, scenario
 
@@ -390,6 +403,20 @@ def case_overrun():
     chips = scenario.chips(0) + scenario.chips(1) + scenario.chips(2)[:model.SLOT_CHIPS // 2]
     case.phase(scenario.taps(0), chips, run_slot=False)
     case.notes["no_sym"] = True
+    return case, scenario
+
+
+def case_overrun_solve():
+    case = Case("overrun_solve", 111)
+    users = [User(u, 1023, level, ONE_SF4) for u, level in ((0, 26), (1, 17), (2, 11))]
+    scenario = Scenario(case, users, cg_iter=15)
+
+    # Chips run on until W - S = 4,096 + 1,023, the most that the users' offsets allow
+    # during the solve. The chips before the sos are dropped by the writer after reset.
+    length = model.BUFFER_CHIPS + 1023
+    case.phase(scenario.taps(0), scenario.chips(0, length=length, lead=64))
+    assert case.engine.W - case.engine.trace[0]["S"] == length
+    case.read(CHECK_SLOT + [model.REG_FIFO_DROPS])
     return case, scenario
 
 
@@ -486,8 +513,8 @@ def case_axi():
 
 
 CASES = dict(workload=case_workload, offsets=case_offsets, codes=case_codes, tap_cut=case_tap_cut,
-             no_taps=case_no_taps, reset=case_reset, overrun=case_overrun, axi=case_axi,
-             ties=case_ties, range=case_range)
+             tap_unused=case_tap_unused, reset=case_reset, overrun=case_overrun,
+             overrun_solve=case_overrun_solve, axi=case_axi, ties=case_ties, range=case_range)
 
 
 def main():
@@ -500,7 +527,7 @@ def main():
         sizes = case.save(args.out)
         clipped = scenario.clipped if scenario else 0
         assert clipped == 0, "%s: antenna samples clipped" % name
-        print("%-9s regs %3d taps %4d chips %5d sym %5d check %2d clipped %d" %
+        print("%-13s regs %3d taps %4d chips %5d sym %5d check %2d clipped %d" %
               (name, sizes["regs"], sizes["taps"], sizes["chips"], sizes["sym"], sizes["check"], clipped))
 
 

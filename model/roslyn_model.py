@@ -514,7 +514,7 @@ class Engine:
 
         self.mem = [None] * 256
         self.ptr = [0] * USERS
-        self.tap_valid = [0] * USERS
+        self.taps_in_use = [0] * USERS
         self.new_taps = [0] * USERS
         self.eh_new = [0] * USERS
         self.eh = [0] * USERS
@@ -565,7 +565,7 @@ class Engine:
     def tap_state(self):
         value = 0
         for u in range(USERS):
-            value |= self.tap_valid[u] << u
+            value |= self.taps_in_use[u] << u
             value |= self.new_taps[u] << (4 + u)
             value |= self.ptr[u] << (8 + u)
             value |= self.x_valid[u] << (12 + u)
@@ -623,7 +623,6 @@ class Engine:
         words.append(unpack_element(data))
         if len(words) == ELEMENTS:
             self.new_taps[u] = 1
-            self.tap_valid[u] = 1
             self.eh_new[u] = self.message["eh"]
             self.energy_new[u] = energy(words)
             self.message = None
@@ -653,6 +652,7 @@ class Engine:
         self.W += 1
         if sos:
             self.sos(S)
+        self.correlate_slot()
 
     def sos(self, S):
         if self.slot is not None:
@@ -663,8 +663,37 @@ class Engine:
     def begin_slot(self, S):
         users = [user_config(u, self.user_regs[u]) for u in range(USERS)]
         self.slot = dict(S=S, slot_num=self.slot_num, users=users, n_iter=self.cg_iter,
-                         diag_load=self.diag_load)
+                         diag_load=self.diag_load, rm=None)
         self.slot_num = (self.slot_num + 1) % SLOTS_PER_FRAME
+        self.correlate_slot()
+
+    # the correlation takes the slot's first chips as soon as they are in, as the design
+    # does, since chips that arrive during the solve may overwrite them later
+    def correlate_slot(self):
+        slot = self.slot
+        if slot is None or slot["rm"] is not None or self.W - slot["S"] < FILTER_SPAN:
+            return
+        assert not self.overrun("correlation"), "chips of the slot were overwritten before the correlation"
+        slot["rm"], slot["er"] = correlate(self.buf, slot["S"], slot["diag_load"])
+
+    # oldest chip still needed, or None when the slot needs no chip
+    def oldest_needed(self, stage, order=(), done=None):
+        slot = self.slot
+        S = slot["S"]
+        users = slot["users"]
+        if stage == "correlation":
+            return S
+        if stage == "choice":
+            offsets = [users[u]["offset"] for u in range(USERS)
+                       if users[u]["enable"] and (self.taps_in_use[u] or self.new_taps[u])]
+        else:
+            offsets = [users[u]["offset"] + SEGMENT_CHIPS * done[u] for u in order
+                       if done[u] < SEGMENTS]
+        return S + min(offsets) if offsets else None
+
+    def overrun(self, stage, order=(), done=None):
+        oldest = self.oldest_needed(stage, order, done)
+        return oldest is not None and self.W - oldest > BUFFER_CHIPS
 
     def antenna_restart(self):
         if self.slot is not None:
@@ -684,12 +713,12 @@ class Engine:
         S = slot["S"]
         users = slot["users"]
         span = self.W - S
-        assert span <= BUFFER_CHIPS, "chips of the slot were overwritten"
-        assert span >= FILTER_SPAN, "correlation not ready"
+        assert slot["rm"] is not None, "correlation not ready"
+        assert not self.overrun("choice"), "chips of the slot were overwritten before the choice"
         trace = dict(S=S, slot_num=slot["slot_num"], solve={}, jobs=[])
 
         # correlation
-        rm, eR = correlate(self.buf, S, slot["diag_load"])
+        rm, eR = slot["rm"], slot["er"]
         R = matrix(rm)
         trace.update(rm=rm, er=eR)
 
@@ -704,8 +733,9 @@ class Engine:
             self.eh[u] = self.eh_new[u]
             self.energy[u] = self.energy_new[u]
             self.new_taps[u] = 0
+            self.taps_in_use[u] = 1
         enabled = [u for u in range(USERS) if users[u]["enable"]]
-        ready = [u for u in enabled if self.tap_valid[u]]
+        ready = [u for u in enabled if self.taps_in_use[u]]
         order = power_order(ready, self.eh, self.energy)[:self.capacity]
         self.count["skipped"] += len(enabled) - len(order)
         trace.update(swap=swap, order=order)
@@ -726,6 +756,7 @@ class Engine:
 
         # segment jobs
         done = {u: 0 for u in order}
+        assert not self.overrun("jobs", order, done), "chips of the slot were overwritten during the solve"
         while any(done[u] < SEGMENTS for u in order):
             candidates = []
             for position, u in enumerate(order):

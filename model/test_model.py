@@ -140,11 +140,50 @@ class Engine(unittest.TestCase):
         for i in range(16):
             engine.tap_word(0, model.pack_element(i, -i))
         self.assertEqual(engine.new_taps[2], 1)
+        self.assertEqual(engine.taps_in_use[2], 0)
+        self.assertEqual(engine.read_reg(model.REG_TAP_STATE), 0x40)
         self.assertEqual(engine.eh_new[2], -8)
         self.assertEqual(engine.energy_new[2], 2 * sum(i * i for i in range(16)))
         engine.tap_word(1, 2)
         self.assertEqual(engine.new_taps[2], 0)
-        self.assertEqual(engine.tap_valid[2], 1)
+        self.assertEqual(engine.taps_in_use[2], 0)
+
+    def test_taps_in_use_from_exchange(self):
+        case, _ = gen_cases.case_tap_unused()
+        first, second = case.engine.trace
+        self.assertEqual((first["swap"], first["order"]), ([1, 2], [2]))
+        self.assertEqual((second["swap"], second["order"]), ([2, 3], [3, 2]))
+        self.assertEqual(case.engine.taps_in_use, [0, 1, 1, 1])
+        self.assertEqual(case.engine.sym_words(0), [])
+        self.assertEqual(case.engine.read_reg(model.REG_SKIPPED), 3)
+
+    def test_overrun_rule(self):
+        engine = model.Engine()
+        for u, (enable, offset) in enumerate(((1, 1023), (1, 700), (0, 0), (1, 100))):
+            engine.write_reg(model.user_reg(u, 0), enable)
+            engine.write_reg(model.user_reg(u, 1), offset)
+        engine.begin_slot(0)
+
+        def limit(stage, order=(), done=None):
+            for W in range(4000, 8000):
+                engine.W = W
+                if engine.overrun(stage, order, done):
+                    return W - 1
+            return None
+
+        self.assertEqual(limit("correlation"), 4096)
+        self.assertIsNone(limit("choice"))
+        engine.new_taps[2] = 1
+        self.assertIsNone(limit("choice"))
+        engine.new_taps[1] = 1
+        self.assertEqual(limit("choice"), 4796)
+        engine.taps_in_use[0] = 1
+        self.assertEqual(limit("choice"), 4796)
+        engine.new_taps[1] = 0
+        self.assertEqual(limit("choice"), 5119)
+        self.assertEqual(limit("jobs", [0, 1], {0: 0, 1: 1}), 5119)
+        self.assertEqual(limit("jobs", [0, 1], {0: 1, 1: 1}), 5308)
+        self.assertIsNone(limit("jobs", [0, 1], {0: 5, 1: 5}))
 
     def test_writer_alignment(self):
         engine = model.Engine()

@@ -14,6 +14,7 @@ module roslyn_eq_tb;
   localparam logic [11:0] RegCgIter = 12'h010;
   localparam logic [11:0] RegDiagLoad = 12'h014;
   localparam logic [11:0] RegSlotNum = 12'h018;
+  localparam logic [11:0] RegSkipped = 12'h01C;
   localparam logic [11:0] RegFifoDrops = 12'h020;
   localparam logic [11:0] RegOverruns = 12'h024;
   localparam logic [11:0] RegAbandons = 12'h028;
@@ -25,7 +26,9 @@ module roslyn_eq_tb;
 
   localparam logic [31:0] StatusOverrun = 32'h0000_0001;
   localparam logic [31:0] StatusAbandoned = 32'h0000_0002;
+  localparam logic [31:0] StatusFifoDrop = 32'h0000_0004;
   localparam logic [31:0] StatusRestart = 32'h0000_0008;
+  localparam logic [31:0] StatusSlotBusy = 32'h0000_0100;
   localparam logic [31:0] StatusLive = 32'h0000_0700;
 
   localparam int ReadyHigh = 0;
@@ -501,6 +504,48 @@ module roslyn_eq_tb;
     pt_settle = 1'b0;
   endtask
 
+  // Across a core reset, the samples registered from the third ant_clk edge after
+  // rst_core_n falls to the second edge after the core has left reset and run one cycle must
+  // all be dropped, and none registered after the sixth edge after rst_core_n rises may be.
+  // The hold starts one edge earlier in simulation, and the later edge allows for a release
+  // close to an edge.
+  int sent_by_ant_edge;
+  int must_drop;
+  int may_drop;
+
+  always @(posedge ant_clk)
+    sent_by_ant_edge = u_antenna.sent;
+
+  task automatic count_held();
+    int first;
+    int from;
+    must_drop = 0;
+    may_drop = 0;
+    first = sent_by_ant_edge;
+    repeat (2) @(posedge ant_clk);
+    from = u_antenna.sent;
+    @(posedge rst_core_n);
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        repeat (2) @(posedge ant_clk);
+        must_drop = u_antenna.sent - from;
+      end
+      begin
+        repeat (6) @(posedge ant_clk);
+        may_drop = u_antenna.sent - first;
+      end
+    join
+  endtask
+
+  task automatic check_held_drops(input logic [15:0] earlier, input logic [15:0] later);
+    int rise;
+    rise = int'(16'(later - earlier));
+    $display("FIFO_DROPS rose by %0d across the core reset, %0d to %0d expected", rise, must_drop, may_drop);
+    if (must_drop < 1 || rise < must_drop || rise > may_drop)
+      fail($sformatf("FIFO_DROPS rose by %0d across a core reset, expected %0d to %0d", rise, must_drop, may_drop));
+  endtask
+
   // runs
 
   // The lanes run the correlation and every filter and reconvolution pass one after
@@ -565,7 +610,7 @@ module roslyn_eq_tb;
     while (u_antenna.sent < 20)
       @(posedge ant_clk);
     repeat (40) @(posedge core_clk);
-    reg_expect(RegStatus, 32'h100, 32'h100);
+    reg_expect(RegStatus, StatusSlotBusy, StatusSlotBusy);
     addresses = '{RegCgIter, RegDiagLoad, RegSlotNum, 12'h108, 12'h10C, 12'h150, 12'h1C0};
     flips = '{32'h3, 32'h3_FFFF, 32'h5, 32'hF0_F0F0, 32'h55, 32'h55_0000, 32'h1};
     for (int i = 0; i < 7; i++) begin
@@ -672,43 +717,41 @@ module roslyn_eq_tb;
     check_slot_cycles(3);
   endtask
 
-  task automatic run_tap_cut();
-    logic [31:0] value;
+  // the last message of a user in a phase, which the case holds whole
+  task automatic message_at(input int phase, input int user, output int found);
     int first;
     int last;
-    int cut;
-    int cut_end;
+    int length;
+    first = tap_base[phase];
+    last = first + tap_count[phase];
+    found = -1;
+    for (int i = first; i < last; i++)
+      if (u_taps.words[i][32] && u_taps.words[i][1:0] == 2'(user))
+        found = i;
+    if (found < 0)
+      abort($sformatf("case %s has no message for user %0d in phase %0d", case_name, user, phase));
+    length = 1;
+    while (found + length < last && !u_taps.words[found + length][32])
+      length++;
+    if (length != 17)
+      abort($sformatf("user %0d's message in phase %0d of case %s is not 17 words", user, phase, case_name));
+  endtask
+
+  task automatic send_around(input int phase, input int message, input int max_gap);
+    u_taps.push_words(tap_base[phase], message - tap_base[phase], max_gap);
+    u_taps.push_words(message + 17, tap_base[phase] + tap_count[phase] - message - 17, max_gap);
+    wait_taps($sformatf("the other messages of phase %0d", phase));
+  endtask
+
+  // The header and five taps go with the first chips, then the link stalls across the
+  // solve start until the message is abandoned, and the last 11 words follow.
+  task automatic stall_across_solve(input int phase, input int message);
+    logic [31:0] value;
     int waited;
 
-    load_case("tap_cut");
-    if (phases != 2)
-      abort("case tap_cut must have two phases");
-    write_case_regs();
-    run_phase(0, 6);
-
-    // user 2's message in phase 1
-    first = tap_base[1];
-    last = first + tap_count[1];
-    cut = -1;
-    for (int i = first; i < last; i++)
-      if (u_taps.words[i][32] && u_taps.words[i][1:0] == 2'd2)
-        cut = i;
-    if (cut < 0)
-      abort("case tap_cut has no message for user 2 in phase 1");
-    cut_end = cut + 1;
-    while (cut_end < last && !u_taps.words[cut_end][32])
-      cut_end++;
-    if (cut_end - cut != 17)
-      abort("user 2's message in phase 1 of case tap_cut is not 17 words");
-
-    u_taps.push_words(first, cut - first, 6);
-    u_taps.push_words(cut_end, last - cut_end, 6);
-    wait_taps("the other messages of phase 1");
-
-    // header and five taps go with the first chips, then the link stalls across the solve start
-    u_antenna.start(chip_base[1], chip_count[1]);
-    u_taps.push_words(cut, 6, 2);
-    wait_taps("the head of user 2's message");
+    u_antenna.start(chip_base[phase], chip_count[phase]);
+    u_taps.push_words(message, 6, 2);
+    wait_taps("the head of the stalled message");
     repeat (4000) @(posedge core_clk);
     waited = 4000;
     forever begin
@@ -716,17 +759,31 @@ module roslyn_eq_tb;
       if (value[15:0] != 0)
         break;
       if (waited > 60000) begin
-        fail("user 2's stalled message was never abandoned");
+        fail("the stalled message was never abandoned");
         break;
       end
       repeat (100) @(posedge core_clk);
       waited += 100;
     end
     $display("stalled message abandoned, link resumed after %0d cycles", waited);
-    u_taps.push_words(cut + 6, 11, 2);
-    wait_taps("the rest of user 2's message");
+    u_taps.push_words(message + 6, 11, 2);
+    wait_taps("the rest of the stalled message");
     wait_chips();
-    wait_slots(slots_after[1], "phase 1");
+    wait_slots(slots_after[phase], $sformatf("phase %0d", phase));
+  endtask
+
+  task automatic run_tap_cut();
+    int message;
+
+    load_case("tap_cut");
+    if (phases != 2)
+      abort("case tap_cut must have two phases");
+    write_case_regs();
+    run_phase(0, 6);
+
+    message_at(1, 2, message);
+    send_around(1, message, 6);
+    stall_across_solve(1, message);
 
     drain_symbols();
     check_case_registers();
@@ -739,6 +796,47 @@ module roslyn_eq_tb;
     write_read_together(RegAbandons, 32'h0, 32'h1, 32'h0);
     reg_write(RegStatus, StatusAbandoned);
     reg_expect(RegStatus, 32'h0, StatusAbandoned);
+  endtask
+
+  task automatic tap_state_expect(input logic [31:0] expected, input logic [31:0] mask, input string when);
+    logic [31:0] value;
+    reg_read(RegTapState, value);
+    $display("TAP_STATE %08h %s", value, when);
+    if (((value ^ expected) & mask) != 0)
+      fail($sformatf("TAP_STATE reads %08h %s, expected %08h under mask %08h", value, when, expected, mask));
+  endtask
+
+  // User 0's taps are never taken into use. In slot 1 its only complete message is cut by
+  // its next header, and in slot 2 the header after its complete message is abandoned at
+  // the solve. Both times new_taps is cleared before the exchange, so the user is skipped.
+  task automatic run_tap_unused();
+    int message;
+
+    load_case("tap_unused");
+    if (phases != 2 || tap_count[0] < 21 || !u_taps.words[tap_base[0]][32] || !u_taps.words[tap_base[0] + 17][32]
+        || u_taps.words[tap_base[0]][1:0] != 2'd0 || u_taps.words[tap_base[0] + 17][1:0] != 2'd0)
+      abort("case tap_unused must have two phases and begin with two headers for user 0");
+    u_antenna.interval = 4;
+    write_case_regs();
+
+    // user 0: valid 0, new 1, ptr 0 after its message, then all 0 after the next header
+    send_taps(tap_base[0], 17, 3);
+    tap_state_expect(32'h010, 32'h111, "after user 0's message");
+    send_taps(tap_base[0] + 17, tap_count[0] - 17, 3);
+    tap_state_expect(32'h020, 32'h333, "after user 0's next header and user 1's message");
+    send_chips(chip_base[0], chip_count[0]);
+    wait_slots(slots_after[0], "phase 0");
+    reg_expect(RegSkipped, 32'h2, 32'hFFFF);
+
+    message_at(1, 0, message);
+    send_around(1, message, 3);
+    tap_state_expect(32'h010, 32'h111, "after user 0's message in phase 1");
+    stall_across_solve(1, message);
+
+    drain_symbols();
+    check_case_registers();
+    check_idle();
+    check_slot_cycles(2);
   endtask
 
   // The case runs until the despreader is busy and then stalls with the symbol queue full.
@@ -793,11 +891,10 @@ module roslyn_eq_tb;
   task automatic run_reset_core();
     logic [32:0] header;
     logic [31:0] value;
+    logic [31:0] drops_before;
     int user;
     int accepted_before;
     int taken;
-    int sent_at_assert;
-    int sent_at_stop;
     int released_at;
     int received_before;
     int waited;
@@ -830,6 +927,7 @@ module roslyn_eq_tb;
     // the despreader stalls full of work before the reset
     u_symbols.ready_mode = ReadyLow;
     repeat (300) @(posedge core_clk);
+    reg_read(RegFifoDrops, drops_before);
 
     // Reset in the middle of a message while chips flow. The extra chips carry no sos and
     // are too few to overrun the slot.
@@ -839,8 +937,10 @@ module roslyn_eq_tb;
     while (u_taps.accepted < accepted_before + 8)
       @(posedge core_clk);
     #0.5;
-    sent_at_assert = u_antenna.sent;
     core_reset_assert();
+    fork
+      count_held();
+    join_none
     repeat (6) @(posedge core_clk);
     #0.5;
     rst_core_n = 1'b1;
@@ -853,14 +953,15 @@ module roslyn_eq_tb;
     u_taps.replace(header);
     u_axi.add_read(RegId);
     u_axi.start_now = 1'b1;
+    // the core leaves reset at the second edge, so no ready may show before the fourth
     fork
       axi_run();
-      begin
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
         @(posedge core_clk);
         if (tap_ready)
-          fail("tap_ready is high in the first cycle after rst_core_n rises");
+          fail($sformatf("tap_ready is high at edge %0d after rst_core_n rises", edge_number));
         if (axi_arready)
-          fail("axi_arready is high in the first cycle after rst_core_n rises");
+          fail($sformatf("axi_arready is high at edge %0d after rst_core_n rises", edge_number));
       end
     join
     if (u_axi.read_data[0] != IdValue)
@@ -872,20 +973,15 @@ module roslyn_eq_tb;
     while (cycles < released_at + 64)
       @(posedge core_clk);
     u_antenna.stop();
-    sent_at_stop = u_antenna.sent;
 
     // taps of that header, then what the estimator still had of the cut message
     u_taps.push_words(tap_base[0] + 1, 16, 0);
     u_taps.push_words(tap_base[0] + taken, 17 - taken, 0);
     wait_taps("the words after the core reset");
-    reg_expect(RegTapState, (32'h1 << user) | (32'h10 << user));
+    reg_expect(RegTapState, 32'h10 << user);
 
     reg_read(RegFifoDrops, value);
-    $display("FIFO_DROPS %0d, %0d samples sent from the core reset to the stop", value[15:0],
-             sent_at_stop - sent_at_assert);
-    if (value[15:0] == 0 || int'(value[15:0]) > sent_at_stop - sent_at_assert + 2)
-      fail($sformatf("FIFO_DROPS reads %0d after %0d samples sent during and after the core reset",
-                     value[15:0], sent_at_stop - sent_at_assert));
+    check_held_drops(drops_before[15:0], value[15:0]);
 
     // the case again from its start
     u_symbols.restart(case_file("sym.hex"), sym_count);
@@ -916,6 +1012,10 @@ module roslyn_eq_tb;
     #1;
     rst_ant_n = 1'b0;
     reg_write(RegSlotNum, 32'h0);
+
+    // the slot waits through the reset and is dropped only once the release has crossed
+    reg_expect(RegStatus, StatusSlotBusy, StatusSlotBusy | StatusRestart);
+    reg_expect(RegRestarts, 32'h0, 32'hFFFF);
     repeat (4) @(posedge ant_clk);
     #1;
     rst_ant_n = 1'b1;
@@ -938,12 +1038,28 @@ module roslyn_eq_tb;
     reg_expect(RegStatus, StatusRestart, StatusRestart);
   endtask
 
+  // both domains from reset, as at power-up
+  task automatic full_reset();
+    @(posedge core_clk);
+    #0.5;
+    core_reset_assert();
+    rst_ant_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    #0.5;
+    rst_ant_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_reset_settled();
+  endtask
+
+  task automatic run_reset();
+    run_reset_core();
+    full_reset();
+    run_reset_ant();
+  endtask
+
   task automatic run_overrun();
     logic [31:0] value;
     logic [31:0] drops_before;
-    int sent_at_assert;
-    int sent_at_stop;
-    int rise;
 
     load_case("overrun");
     disturbed = 1'b1;
@@ -971,21 +1087,18 @@ module roslyn_eq_tb;
     u_antenna.start(0, 600);
     repeat (100) @(posedge core_clk);
     #0.5;
-    sent_at_assert = u_antenna.sent;
     core_reset_assert();
+    fork
+      count_held();
+    join_none
     repeat (8) @(posedge core_clk);
     #0.5;
     rst_core_n = 1'b1;
     core_reset_settled();
     wait_chips();
-    sent_at_stop = u_antenna.sent;
     repeat (100) @(posedge core_clk);
     reg_read(RegFifoDrops, value);
-    rise = int'(16'(value[15:0] - drops_before[15:0]));
-    $display("FIFO_DROPS rose by %0d with %0d samples sent from the core reset on", rise,
-             sent_at_stop - sent_at_assert);
-    if (rise == 0 || rise > sent_at_stop - sent_at_assert + 2)
-      fail($sformatf("FIFO_DROPS rose by %0d across a core reset", rise));
+    check_held_drops(drops_before[15:0], value[15:0]);
     reg_expect(RegId, IdValue);
 
     fifo_fill();
@@ -1036,6 +1149,80 @@ module roslyn_eq_tb;
     u_antenna.start(1, count);
     while (u_antenna.busy())
       @(posedge ant_clk);
+  endtask
+
+  // All users sit at offset 1,023, so W - S may reach 5,119 before the participants have
+  // finished their first segments. The chips come at the full rate from the sos until the
+  // solve holds the tap link and at half rate during the solve, which takes W - S past
+  // 4,096 while the solve runs. The case ends at W - S = 5,119.
+  task automatic run_overrun_solve();
+    logic [31:0] value;
+    bit flagged;
+    int sos;
+    int at_request;
+    int at_end;
+    int polls;
+    bit switched;
+
+    load_case("overrun_solve");
+    sos = chip_base[0];
+    while (sos < chip_base[0] + chip_count[0] && !u_antenna.chips[sos][32])
+      sos++;
+    if (phases != 1 || sos == chip_base[0] + chip_count[0])
+      abort("case overrun_solve must have one phase with a sos chip");
+    write_case_regs();
+    send_taps(tap_base[0], tap_count[0], 3);
+
+    u_antenna.interval = 16;
+    u_antenna.start(chip_base[0], chip_count[0]);
+    at_request = 0;
+    at_end = 0;
+    switched = 1'b0;
+    flagged = 1'b0;
+    polls = 0;
+    fork
+      begin
+        while (u_antenna.next_chip < sos)
+          @(posedge ant_clk);
+        u_antenna.interval = 1;
+        while (tap_ready && u_antenna.busy())
+          @(posedge core_clk);
+        if (!tap_ready) begin
+          at_request = u_antenna.next_chip - sos;
+          u_antenna.interval = 2;
+          while (!tap_ready)
+            @(posedge core_clk);
+          at_end = u_antenna.next_chip - sos;
+          switched = 1'b1;
+        end
+        u_antenna.interval = 16;
+      end
+      // the overrun and drop bits are read all through the slot
+      begin
+        do begin
+          reg_read(RegStatus, value);
+          polls++;
+          if ((value & (StatusOverrun | StatusFifoDrop)) != 0 && !flagged) begin
+            flagged = 1'b1;
+            fail($sformatf("STATUS reads %08h with %0d chips sent from the sos", value, u_antenna.next_chip - sos));
+          end
+          repeat (100) @(posedge core_clk);
+        end while (u_antenna.busy() || value[8]);
+      end
+    join
+    $display("chips from the sos: %0d when tap_ready fell, %0d when it rose, %0d in all", at_request, at_end,
+             u_antenna.next_chip - sos);
+    $display("W - S above %0d during the solve, STATUS read %0d times", at_end - 12, polls);
+    if (!switched)
+      fail("tap_ready did not fall and rise again for the solve");
+    else if (at_end - 12 <= 4096)
+      fail($sformatf("the solve ended with only %0d chips from the sos, so W - S never passed 4,096", at_end));
+
+    reg_expect(RegSlots, slots_after[0], 32'hFFFF);
+    drain_symbols();
+    check_case_registers();
+    check_idle();
+    check_slot_cycles(3);
   endtask
 
   // axi run
@@ -1288,12 +1475,12 @@ module roslyn_eq_tb;
       "backpressure": run_backpressure();
       "offsets": run_standard("offsets", 3, 10, 3);
       "codes": run_late_config("codes", 10);
-      "no_taps": run_standard("no_taps", 3, 4, 2);
+      "tap_unused": run_tap_unused();
       "tap_cut": run_tap_cut();
-      "reset_core": run_reset_core();
-      "reset_ant": run_reset_ant();
+      "reset": run_reset();
       "axi": run_axi();
       "overrun": run_overrun();
+      "overrun_solve": run_overrun_solve();
       "ties": run_standard("ties", 3, 2, 3);
       "range": run_standard("range", 3, 1, 3);
       default: abort($sformatf("unknown test '%s'", test_name));
