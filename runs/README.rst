@@ -891,3 +891,26 @@ Changes after the freeze
   cells (107,841 before) and 812,016 um2 (810,934), 920,220 um2 after scan
   replacement (918,756), with 17,285 scan flops (17,224). Its layout
   runs are r38 to r40.
+- ``rtl/roslyn_tap_rx.sv``, ``rtl/roslyn_seq.sv``, ``rtl/roslyn_engine.sv``,
+  ``rtl/roslyn_eq.sv``, ``rtl/roslyn_ant_fifo.sv`` and ``rtl/roslyn_sync.sv``
+  mend three faults (commit 8957d20). Reasons: the bench runs tap_unused and
+  overrun_solve and the crossing check with the reset entry narrowed, each
+  of which fails on the RTL of 1174ba5 (commits 523c8c1 and 7267002). A
+  user took part with taps that no solve had taken into use, since its
+  tap-valid bit followed the last word of a message into the next-taps
+  region, so after a cut message it was solved, filtered and cancelled
+  from a taps region never written since reset (its first soft word read
+  0x00000000); the bit now marks taps in use and is set at the exchange.
+  The overrun rule counted the slot start as needed from the end of the
+  correlation until the jobs began, so a slot was dropped during its solve
+  once W - S passed 4,096 (STATUS 0x701, OVERRUNS 1); in that interval the
+  lowest offset of the enabled users with taps now counts. The antenna
+  reset cleared the FIFO's read side asynchronously while the core ran, and
+  core flip-flops that the antenna reset does not clear sampled it; each
+  half is now cleared by its own reset only and held at its own edges by
+  the other's synchronised reset, with the pointers and drop count through
+  three flip-flops. The bench passes (16 of 16 items, slot 45,925 cycles),
+  with mutants 27 of 30 and 18 of 20 and coverage 98.9% of lines and 98.3%
+  of branches. Synthesis gives 108,240 cells (107,796 before), 922,853 um2
+  after scan replacement (920,220), with 17,319 scan flops (17,285). Its
+  layout run is r66.
