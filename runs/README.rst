@@ -802,6 +802,17 @@ routing. Area is the standard-cell area as placed.
      - not counted
      - not counted
      - r58_to_r65_strap_pitch_and_repair_on_global_routes.rst
+   * - r66
+     - 8957d20, ebc0a62 (``make views`` from an empty build folder in a worktree; detailed route on 12 threads)
+     - sign-off, SIGNOFF OPEN (20 checks pass)
+     - -0.90 (placed), -0.86 (tree), -3.96 (global route), -1.45 (global route after repair)
+     - -7 (placed), -28 (tree), -1,417 (global route), -77 (after repair)
+     - +0.044 func and +0.050 shift after the fast-corner stage; +0.050 or more at every corner in both modes after the repair on the global routes
+     - 19,049 tracks (met1 7,739, met2 3,399, met3 7,212, met4 699)
+     - 157,675, 111,191, 103,594, 68,388, 54,728, 48,641, 44,653 and 42,347 after rounds 0 to 7; 40,560 after round 8
+     - 116,712 after placement
+     - 1.14 (placed, taps included)
+     - r66_taps_overrun_fifo_repairs.rst
 
 RTL freeze
 ==========

@@ -10,9 +10,9 @@ rebuilt signal from a 4,096-chip buffer in order of power. The block,
 chip-buffer banks flush with the core edge and the user-state memory below
 the north edge.
 
-![placed layout](runs/r55_placed.png)
+![placed layout](runs/r66_placed.png)
 
-Placed layout of run r55 on the edge-ring floorplan (macros grey, lanes red,
+Placed layout of run r66 on the edge-ring floorplan (macros grey, lanes red,
 lane array orange, CG solver purple, correlation dark blue, sequencer light
 blue, despreader green, register file pink, antenna FIFO brown, chip buffer
 yellow, pass-through stages black at the west and east edges; the white
@@ -20,12 +20,13 @@ upper pockets are soft-blocked).
 
 ## Targets and results
 
-The block is not signed off. Run r55 is `make signoff` from a clean
+The block is not signed off. The figures below are run r66's unless a
+row names another run; run r66 is described after run r55, the run
+before it. Run r55 is `make signoff` from a clean
 checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
 views and sign-off at commit dd8406c and its own checks at 83179cc, with
 every stage before them unchanged by its input hash
-(`runs/r55_clean_checkout_signoff.rst`); its figures are the sign-off
-figures below unless a row names another run. It rebuilds the block to GDS in
+(`runs/r55_clean_checkout_signoff.rst`). It rebuilds the block to GDS in
 about three hours and a quarter, and to the end of sign-off in four. The
 floorplan is the edge ring of the specification: every bank flush with the
 core edge, 62.1 um pin channels, the macro edges that
@@ -43,12 +44,43 @@ antennas, setup (-2.09 ns at the slow corner), hold (-0.21 ns), slew and
 capacitance, since no repair runs after routing: the ECO stage repairs
 hold, slew and most setup on a routed ring but cannot route its changes
 while the route is unfinished (run r57). The RTL was frozen at commit
-87bbbe9; three changes since then (commits 8a9b56b, fe5936f, and daf74df
-with a252e65) have their reasons in the runs table. Every miss stands in
-`signoff/pending` with its figure.
+87bbbe9; four changes since then (commits 8a9b56b, fe5936f, daf74df with
+a252e65, and 8957d20) have their reasons in the runs table. Every miss
+stands in `signoff/pending` with its figure.
 
-The flow has changed since run r55, and no routed database of the present
-flow has been signed off (`runs/r58_to_r65_strap_pitch_and_repair_on_global_routes.rst`):
+Run r66 lays out the RTL of commit 8957d20 from an empty build folder, with
+the flow of commit ebc0a62 (`runs/r66_taps_overrun_fifo_repairs.rst`). That
+RTL mends three faults: a user took part with taps that no solve had taken
+into use, a slot was dropped during its solve before the overrun rule
+held, and the antenna reset cleared the FIFO's read side asynchronously
+while the core ran. The bench runs tap_unused and overrun_solve and the
+crossing check with the reset entry narrowed fail on the RTL before it and
+pass on it. The flow's views hold the SRAM address and mask pins to
+0.75 ns, which sign-off holds to the constraints' 1.5 ns under a listed
+exception and `make check-sram-slew` reads on the routed database. Run
+r66's placement is not run r55's: placed WNS -0.90 ns, -0.86 ns after the
+tree, and the global route overflows by 19,049 tracks, against 11,617 for
+run r55's placement with the same straps (run r60); the cause was not
+traced. The repair on the global routes takes setup from -3.96 to
+-1.45 ns and hold to +0.050 ns or more at every corner in both modes. The
+detailed route, on 12 threads, falls from 157,675 violations after round 0
+to 40,560 after round 8, where the flow stops it, against run r55's 14,123. Its sign-off ran at commit 4647a1e, with the same flow
+inputs, and records its figures in `runs/signoff.csv`; the own checks ran
+beside it. Sign-off ends in SIGNOFF OPEN: 20 checks pass, and routing,
+antennas, DRC, LVS, slack, clocks, electrical and goals are open, each in
+`signoff/pending` with its figure. Setup misses by 0.70 ns on register
+paths at the slow corner (22 endpoints), on the path from the tap
+receiver's `new_taps` to the sequencer's overrun comparison that the
+overrun rule's mend added, and by 0.81 ns at the `axi_phase` output; hold
+misses by 0.066 ns at the fast corner. The router leaves 19,530
+violations and the kit's deck 7,395 markers, none of them npc.2; static IR
+drop is 0.21% on the 217.12 um straps, and power 170 mW. `make
+check-sram-slew` passes with 0.520 ns at worst; `check-clock-routed`
+(947 ps), `fit-rc` (15 of 500 paths over 5%) and `check-margins` fail,
+and every other own check passes.
+
+The flow changed between runs r55 and r66
+(`runs/r58_to_r65_strap_pitch_and_repair_on_global_routes.rst`):
 the met4 straps stand at 217.12 um, which takes the global route's
 overflow from 17,329 to 11,617 tracks after the same placement (run r60)
 and the detailed route's first five rounds from 148,278, 82,548, 75,007,
@@ -69,36 +101,37 @@ against 375, once its extraction reaches the timer (commit 475eb44).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | `make function`, a252e65 |
-| steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, a252e65 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, a252e65 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | `make function`, a252e65 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, c7c0e3c |
-| scan chains | 16, shift through every chain | 16 chains, 17,285 flops, shift passes (`make scan-sim`) | CI, c7c0e3c (global placement) |
-| standard cells | about 40,000 placed | 107,796 synthesised, 920,220 um2 after scan replacement; 122,094 placed with taps, repair, tree and hold buffers | r55 |
-| starting utilization | 45% of the placeable core | 41.8%, a listed miss: every global route at 45% overflowed (19,137 tracks with the floorplan of r33) | r55; r33 |
-| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r55; r33 |
-| die aspect | 1.4 to 1.6 | 1.413 | r55 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -1.44 ns at the `axi_phase` output, whose budget counts the clock latency before the tree; -0.84 ns on register paths (the lane array's window registers); TNS -173 ns | r55 |
-| core_clk after the clock tree | met | WNS -1.66 ns, TNS -163 ns | r55 |
-| global routing | no overflow before detailed routing | 11,663 tracks with met1 at 40% of its tracks and the straps at 217.12 um (met1 73.0%, met2 60.6%, met3 74.8%, met4 34.8% used); WNS -2.59 ns there, -1.95 ns after the repair on the global routes; 17,329 tracks at 54.28 um; 708 tracks with met1 at 70% | r61; r55; r39 |
-| utilization by region (`make check-regions`) | every region at most 65% after repair | passes after the tree and hold repair: centre 57.5%, upper pockets 45.1% and 46.4%, lower pockets 58.1% and 52.0%, south opening 54.6% | r55 |
+| bench runs against the model | all pass | 12 of 12 pass | `make function`, RTL 8957d20, bench 523c8c1 |
+| steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, 8957d20 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, 8957d20 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | `make function`, 8957d20 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 4647a1e |
+| scan chains | 16, shift through every chain | 16 chains, 17,319 flops, shift passes (`make scan-sim`) | CI, 4647a1e (global placement) |
+| standard cells | about 40,000 placed | 108,240 synthesised, 922,853 um2 after scan replacement; 123,452 placed with taps, repair, tree and hold buffers | r66 |
+| starting utilization | 45% of the placeable core | 41.9%, a listed miss: every global route at 45% overflowed (19,137 tracks with the floorplan of r33) | r66; r33 |
+| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r66; r33 |
+| die aspect | 1.4 to 1.6 | 1.413 | r66 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.90 ns, TNS -7.2 ns | r66 |
+| core_clk after the clock tree | met | WNS -0.86 ns, TNS -27.7 ns | r66 |
+| global routing | no overflow before detailed routing | 19,049 tracks (met1 7,739, met2 3,399, met3 7,212, met4 699) with the straps at 217.12 um; WNS -3.96 ns there, -1.45 ns after the repair on the global routes; 11,617 tracks after run r55's placement with the same straps | r66; r60 |
+| utilization by region (`make check-regions`) | every region at most 65% after repair | passes: centre 52.7%, pockets 36.0% to 52.2%, south opening 48.7%, core 52.0% | r66 |
 | floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket and corner blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, c7c0e3c; r46 |
 | constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, c7c0e3c |
-| hold after the tree, fast corner alone | met in both modes | +0.05 ns in func and in shift after 1,409 and 7 hold buffers | r55 |
+| hold after the tree, fast corner alone | met in both modes | +0.044 ns in func and +0.050 ns in shift after 1,214 and 6 hold buffers | r66 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -1.74 ns, -2.33 ns after the tree and -5.50 ns at the global route | r59 |
-| endpoints that met the tree's margin and fail after routing (`make check-margins`) | none | 128, worst -2.09 ns (the despreader's `channel_gain`, the lanes' operand registers and clock gates) | r55 |
-| layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5%; 144 of 500 paths differ by more than 5%, worst -36.5% | r55 |
-| timing views (`make check-views`) | each arc within 30 ps of flat timing | within 27 ps at every corner, 1,502 arcs a corner | r55 |
-| clock arrival spread on the routed tree (`make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 918 ps for core_clk's registers (374 ps on the tree stage's database) | r55, commit 475eb44 |
-| detailed routing | clean | converges too slowly to finish: 148,278, 82,548 and 75,007 violations in the first three rounds and 14,123 after round 8, where the flow stops (11 to 22 minutes a round on 8 threads, 2 h 32 min in all); sign-off counts 13,618, 5,428 of them met1 shorts. With the straps at 217.12 um rounds 0 to 4 read 115,672, 68,141, 62,935, 31,162 and 19,168 (7 threads, four rounds); with the present flow's repairs as well, 123,801, 79,734, 72,788, 38,174 and 23,619 in rounds 0 to 4 | r55; r64; r65 |
-| antennas | none | 1,564 nets, worst ratio 9,030 against 2,956 on met4 at the user-state memory's `addr0[0]` (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r55; r61 |
-| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes: 212 of 212 outputs and 17,245 of 17,483 registers proved, no difference in 64 random runs of 20,000 cycles | sign-off, r55 |
-| setup and hold, extracted | met | setup -2.09 ns at the slow corner (620 endpoints, TNS -234 ns; typical +0.42, fast +0.96 ns), `axi_phase` output -0.92 ns; hold -0.21 ns at the slow corner and -0.13 ns at the typical and fast ones on scan-data inputs, in both modes; no repair after routing | sign-off, r55 |
-| slew, capacitance | within Liberty and the SDC | 1,453 pins over the slew limit and 286 over capacitance at the slow corner; five `scan_in` ports without a port buffer (every port buffered since commit f68d63f, not signed off); on the global routes of the present flow 261 and 2 after repair | sign-off, r55; r61 |
-| DRC, LVS | clean | 4,426 markers in 16 rules of the kit's deck; the GDS holds every shape, but 290 shorts and 9,585 wires touching the SRAMs' inner met1; the ten npc.2 markers each at an `and2_0` beside a `decap_12`, which the fill now avoids (commit 0a8087f, not run through the deck) | sign-off, r55 |
-| static IR drop | 3% per rail | 0.057% (0.91 mV), an estimate on the SRAMs' stated power, with the straps at 54.28 um; the grid at 217.12 um has not been analysed | sign-off, r55 |
-| full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, and record until run r55's setup slack was recorded | sign-off, r55 |
+| endpoints that met the tree's margin and fail after routing (`make check-margins`) | none | 1, the lane's `op_a_re[3]` at -0.074 ns (routed WNS -0.888 ns by the check's own reading) | r66 |
+| layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.5%); 15 of 500 paths differ by more than 5%, worst -8.04% | r66 |
+| timing views (`make check-views`) | each arc within 30 ps of flat timing | within 3 ps at every corner, 1,502 arcs a corner | r66 |
+| clock arrival spread on the routed tree (`make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 947 ps for core_clk's registers (358 ps on the tree stage's database) | r66 |
+| detailed routing | clean | converges too slowly to finish: 157,675 violations after round 0, 54,728 after round 4 and 40,560 after round 8, where the flow stops (198 minutes on 12 threads); sign-off counts 19,530, 7,728 of them met1 shorts; run r55 stood at 14,123 after round 8 | r66; r55 |
+| antennas | none | 1,432 nets (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r66; r61 |
+| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r66 |
+| setup and hold, extracted | met | setup -0.70 ns on register paths at the slow corner (22 endpoints, 8.9 ns in all), from `u_tap_rx/new_taps[0]` to the sequencer's `overrun_seen`, a path that the overrun rule of 8957d20 added; `axi_phase` output -0.81 ns; typical +0.42, fast +0.96 ns; hold -0.066 ns at the fast corner (5 endpoints) and -0.029 ns at the `pt_out` outputs, in both modes; no repair after routing | sign-off, r66 |
+| slew, capacitance | within Liberty and the SDC | 353 pins over the slew limit and 35 over capacitance at the slow corner, 37 and 23 slew misses at the typical and fast ones | sign-off, r66 |
+| slew at the SRAM address and mask pins (`make check-sram-slew`) | at most 0.75 ns, both modes, every corner | worst 0.520 ns (slow corner) on 88 live pins; sign-off holds them to 1.5 ns under a listed exception | r66 |
+| DRC, LVS | clean | 7,395 markers in 14 rules of the kit's deck, none of them npc.2; the GDS holds every shape, but 251 shorts and 11,090 wires touching the SRAMs' inner met1 | sign-off, r66 |
+| static IR drop | 3% per rail | 0.21% (3.3 mV) with the straps at 217.12 um, an estimate on the SRAMs' stated power | sign-off, r66 |
+| full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` | sign-off, r66 |
 
 ## Open items
 
@@ -120,13 +153,16 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   The met4 straps at 217.12 um take a third off the overflow and 29% off
   the detailed route's round 4 (19,168 against 27,056; runs r60, r64); the
   present flow, with its repairs on the global routes, stood at 23,619
-  after round 4 against run r55's 27,056 (run r65), and no route of it has
-  run further.
+  after round 4 against run r55's 27,056 (run r65). Run r66, the present
+  flow with the RTL of 8957d20 and its own placement, overflows by 19,049
+  tracks and reads 54,728 after round 4 and 40,560 after round 8, in
+  198 minutes on 12 threads.
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
   removed (runs r44 and r45). The flow has no such resumable stage yet.
-- The ECO stage (`make eco`, not in the chain) repairs one mode at one
-  corner a session on extracted parasitics. On run r44a's routed database
+- The ECO stage (`make eco`, not in the chain) ran at commit 0fc708f on
+  run r44a's routed database (run r57), and no later layout uses it. It
+  repairs one mode at one corner a session on extracted parasitics. On run r44a's routed database
   its readings agree with sign-off within 20 ps, and it cleared hold at
   every corner in both modes with 387 buffers, took the slow corner's slew
   misses from 1,320 to 363 and setup from -4.52 to about -2.0 ns, but its
@@ -138,47 +174,45 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   straps the die is 5,217,504 um2, still over the goal, and the global
   route overflows by 23,758 tracks (run r62).
 - Size: the design is 107,796 cells against about 40,000 planned.
-- Timing: on run r55's routed database, extracted, setup is -2.09 ns at
-  the slow corner (620 endpoints), led by the despreader's `channel_gain`
-  registers and the lanes' operand registers; the `axi_phase` output
-  misses by 0.92 ns. Hold misses by up to 0.21 ns on scan-data inputs of
-  the lane array and the CG solver at every corner. core_clk's port
-  registers spread 0.507 ns around their mean at the slow corner against
-  0.5, and 34 clock pins are over 150 ps at the typical corner.
+- Timing: on run r66's routed database, extracted, setup misses by
+  0.70 ns on register paths at the slow corner (22 endpoints), led by the
+  path from the tap receiver's `new_taps` to the sequencer's
+  `overrun_seen`, which the overrun rule of commit 8957d20 added (the users
+  with taps, their lowest offset and the comparison with W - S in one
+  cycle); the `axi_phase` output misses by 0.81 ns. Hold misses by
+  0.066 ns at the fast corner (5 endpoints from the pass-through stage to
+  scan-data inputs of bank 3) and by 0.029 ns at the `pt_out` outputs.
+  core_clk's port registers spread 0.582 ns around their mean at the slow
+  corner against 0.5, and 70 clock pins are over 150 ps at the typical
+  corner.
 - Stage margins: synthesis maps at 60% of the period. At 90% the lane
   array's staging slot (`feed_used` into the window registers) and the CG
   solver's tail miss by 1.74 ns placed and 2.33 ns after the tree, and the
   global route overflows by 24,133 tracks (run r59); those paths need
   pipelining first.
-- Antennas are not repaired: 1,564 nets break the rule in run r55. A
+- Antennas are not repaired: 1,432 nets break the rule in run r66. A
   repair on the global routes with a 30% ratio margin left none there,
   but its 5,555 diodes and jumpers on 762 nets slowed the detailed route
   to 75,866 violations after round 3 against 41,422 (run r61), so it is
   not in the flow.
-- Hold, setup and the electrical limits are now repaired on the global
-  routes (`make grt_repair`); no routed database of that flow has been
-  signed off, so the sign-off figures above are run r55's.
-- `make check-clock-routed` fails on run r55's routed database: core_clk's
-  registers spread 918 ps against 375 ps, where the tree stage left
-  374 ps; the unfinished route detours the tree. Until commit 475eb44 the
-  check's extraction did not reach the timer and it read a 3.0 ns mean
-  arrival where sign-off reads 6.19 ns.
-- `fit-rc` and `check-margins` ran on run r55's routed database and fail:
-  every layer lies within 5% of OpenRCX, but 144 of the 500 worst paths
-  are estimated more than 5% off extraction (worst -36.5%), and 128
-  endpoints that met the tree's margin fail after routing (worst -2.09 ns).
-  DRC and LVS misses are the route's violations. The ten npc.2 markers lie
-  each between an `and2_0` and a `decap_12` that the filler placement put
-  over its padded site; the fill now puts a `fill_1` there (commit
-  0a8087f), which the kit's deck has not yet checked.
+- Hold, setup and the electrical limits are repaired on the global
+  routes (`make grt_repair`), and no repair runs after routing.
+- `make check-clock-routed` fails on run r66's routed database: core_clk's
+  registers spread 947 ps against 375 ps, where the tree stage left
+  358 ps; the unfinished route detours the tree.
+- `fit-rc` and `check-margins` fail on run r66's routed database: every
+  layer lies within 5% of OpenRCX, but 15 of the 500 worst paths are
+  estimated more than 5% off extraction (worst -8.04%), and one endpoint
+  that met the tree's margin fails after routing (-0.074 ns). DRC and LVS
+  misses are the route's violations; no npc.2 marker is left.
 - Release 1.0 (tag `v1.0`) hands over the block as run r55 built it, from
   the best routed database: not signed off, with every miss in
   `signoff/pending` and the figures above. The ECO is not part of
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of d4d3273 with an empty HOME in
-  1,007 s (17 minutes), beside two detailed routes on 7 threads each; the
+- CI: `.ci/run` passed on a fresh clone of 4647a1e with an empty HOME in
+  1,157 s (19 minutes), beside run r66's detailed route on 12 threads; the
   commits after it change only documents and run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
