@@ -240,6 +240,7 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin; `check-clock-routed` and `check-pt-bus-routed` run the two on the routed database |
+| `make check-sram-slew`, `make check-sram-slew-fault` | the slew at every live SRAM address and mask pin on the routed database, both modes, every corner, against the flow's 0.75 ns; the twin puts 1 pF on one `addr0` net |
 | `make check-views`, `make check-views-fault` | each corner's timing model against flat timing of the routed block on the same SPEF, within 30 ps an arc, with the table in `build/views/check_views_CORNER.txt`; the twin hands it a slow model with the setup arcs of `tap_valid` and `axi_wvalid` 50 ps late |
 | `make four-state`, `make scan-sim` | the four-state simulation after reset and the scan shift simulation |
 | `make report-placed` | the 20 worst paths of each clock after placement |
