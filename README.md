@@ -211,9 +211,8 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of 4647a1e with an empty HOME in
-  1,157 s (19 minutes), beside run r66's detailed route on 12 threads; the
-  commits after it change only documents and run records.
+- CI: `.ci/run` passed on a fresh clone of 4a5d47e with an empty HOME in
+  1,225 s (20 minutes); the commit after it changes only this line.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
