@@ -22,28 +22,28 @@ module roslyn_ant_fifo (
     end
   endfunction
 
-  // Each domain's own reset clears its half of the FIFO at once. The other domain's reset
-  // reaches a half only through a two-flop synchroniser, so that it asserts there at a clock
-  // edge as it releases at one: the half is then cleared and held at its own edges, and no
-  // flip-flop of the running domain samples a half while it clears asynchronously. Each
-  // domain exports its reset with a late release, so that the other cannot miss a short
-  // one: the core domain by one core_clk edge (25 ns or more low), the antenna domain by two
-  // ant_clk edges (49 ns or more). The pointers and the drop count cross through three
-  // flip-flops, one more than the other domain's reset, so a half is held before the other
-  // half's cleared pointer can reach it and never sees that pointer jump, and the exported
-  // releases come after the cleared values have arrived.
+  // Each domain's own reset clears its half of the FIFO at once. The other domain's state
+  // reaches a half only through a two-flop synchroniser, so that the half is cleared and
+  // held, and later released, at its own edges, and no flip-flop of the running domain
+  // samples a half while it clears asynchronously. The antenna domain exports its reset
+  // with a release two ant_clk edges late (49 ns or more), so that the core side cannot
+  // miss a short one. The core side exports core_up, which falls at once with its reset and
+  // rises only once the core side is ready to read: after its own reset it waits until it
+  // sees the write side held (write_live low, which clears the write pointer at the same
+  // edge), and then two more core_clk edges, by when that cleared pointer has crossed its
+  // three flip-flops. The antenna side samples core_up through its own reset as well, so
+  // the write side opens neither while the core domain is in reset nor before its read side
+  // can drain the FIFO, in any order of the two releases. The pointers and the drop count
+  // cross through three flip-flops, one more than the other domain's reset, so a half is
+  // held before the other half's cleared pointer can reach it and never sees that pointer
+  // jump.
   logic       core_up;
+  logic       held_seen;
   logic [1:0] ant_up;
   logic       core_live_ant;
   logic       ant_live_core;
-
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_up <= 1'b0;
-    end else begin
-      core_up <= 1'b1;
-    end
-  end
+  logic       write_live;
+  logic       write_live_core;
 
   always_ff @(posedge ant_clk or negedge rst_ant_n) begin
     if (!rst_ant_n) begin
@@ -53,20 +53,41 @@ module roslyn_ant_fifo (
     end
   end
 
-  // each side takes the other as running while its own reset holds it
-  roslyn_sync #(.RESET_VALUE(1'b1)) u_core_in_ant (
+  // the write side takes the core as it is, even while its own reset holds it
+  roslyn_sync #(.HAS_RESET(1'b0)) u_core_in_ant (
     .clk   (ant_clk),
     .rst_n (rst_ant_n),
     .d     (core_up),
     .q     (core_live_ant)
   );
 
+  // the read side takes the antenna side as running, and the write side as not yet held,
+  // while its own reset holds it
   roslyn_sync #(.RESET_VALUE(1'b1)) u_ant_in_core (
     .clk   (core_clk),
     .rst_n (rst_core_n),
     .d     (ant_up[1]),
     .q     (ant_live_core)
   );
+
+  roslyn_sync #(.RESET_VALUE(1'b1)) u_write_in_core (
+    .clk   (core_clk),
+    .rst_n (rst_core_n),
+    .d     (write_live),
+    .q     (write_live_core)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      held_seen <= 1'b0;
+      core_up   <= 1'b0;
+    end else begin
+      if (!write_live_core) begin
+        held_seen <= 1'b1;
+      end
+      core_up <= held_seen;
+    end
+  end
 
   // input register
   logic        in_valid;
@@ -86,8 +107,8 @@ module roslyn_ant_fifo (
     in_data <= ant_data;
   end
 
-  // write side, held and cleared at ant_clk edges while the core domain is in reset
-  logic        write_live;
+  // write side, held and cleared at ant_clk edges while the core side is not up; write_live
+  // low means that the write pointer is zero and stays zero until it rises
   logic [3:0]  wr_bin;
   logic [3:0]  wr_bin_next;
   logic [3:0]  wr_gray;
@@ -178,12 +199,10 @@ module roslyn_ant_fifo (
   end
 
   // read side, held and cleared at core_clk edges while the antenna domain is in reset, and
-  // for nine cycles after the core's own reset, by when the write pointer that the write
-  // side clears on seeing that reset has arrived
+  // after the core's own reset until core_up has risen
   logic [3:0] rd_bin;
   logic [3:0] rd_bin_next;
   logic [3:0] wr_gray_core;
-  logic [3:0] read_wait;
   logic       read_live;
   logic       restart_due;
 
@@ -217,16 +236,12 @@ module roslyn_ant_fifo (
   // the writer sees it with the first word it can pop; the core's own reset gives none
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_wait    <= 4'd9;
       read_live    <= 1'b0;
       restart_due  <= 1'b0;
       fifo_restart <= 1'b0;
     end else begin
-      if (read_wait != 4'd0) begin
-        read_wait <= read_wait - 4'd1;
-      end
-      read_live    <= ant_live_core && (read_wait == 4'd0);
-      fifo_restart <= ant_live_core && (read_wait == 4'd0) && !read_live && restart_due;
+      read_live    <= ant_live_core && core_up;
+      fifo_restart <= ant_live_core && core_up && !read_live && restart_due;
       if (!ant_live_core) begin
         restart_due <= 1'b1;
       end else if (fifo_restart) begin
