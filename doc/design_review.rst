@@ -82,8 +82,9 @@ built yet is named as such.
        in an 8-entry FIFO.
      - causes rework
      - Each half of the FIFO is cleared by its own domain's reset and held
-       at its own clock edges by the other domain's synchronised reset, and
-       the core waits for the first sos written after the reset.
+       at its own clock edges by the other domain's synchronised state, the
+       write side opens only once the core side is up and can read, and the
+       core waits for the first sos written after the reset.
      - reset
    * - R7
      - After reset the first solve reads x, and a user without taps uses h,

@@ -744,8 +744,10 @@ Where requests meet
        two or three ``ant_clk`` edges after ``rst_core_n`` falls. The samples
        taken at the last edge before the fall and at the edges before the
        reset arrives are accepted and then emptied out with the FIFO,
-       without being counted.
-   * - ``ant_sos`` in the first ``ant_clk`` cycles after ``rst_ant_n`` rises
+       without being counted. After a core reset, samples are dropped and
+       counted until the first accepting edge.
+   * - ``ant_sos`` in the first ``ant_clk`` cycles after either reset is
+       released
      - It is honoured only at or after the first accepting edge, as defined
        in the Roslyn-EQ Specification, section Resets. An earlier sos is lost
        and the block waits for the next one.

@@ -822,16 +822,24 @@ three when the release falls close to an edge. ``rst_core_sync_n`` serves the
 bypassed and the reset inputs act directly.
 
 Each domain's own reset clears its half of the antenna FIFO at once. The
-other domain's reset reaches a half only through a synchroniser (see
+other domain's state reaches a half only through a synchroniser (see
 Crossings), so the half is cleared and held, and later released, at edges of
 its own clock. The pointers and the drop count cross with one flip-flop more
-than that reset, so a half is held before the other half's cleared pointer
-can reach it. After the core's own reset the read side waits nine
-``core_clk`` cycles before it reads. After its own reset, or a hold for a
-core reset, the write side treats the FIFO as not full for seven ``ant_clk``
-edges, because the FIFO starts empty. The storage is not reset. A reset of
-either domain therefore empties the FIFO, and a sample that arrives while
-its write side is held is dropped.
+than that state, so a half is held before the other half's cleared pointer
+can reach it. The core side tells the antenna side that it is up, and stops
+at once when ``rst_core_n`` falls. After its own reset it is up again only
+once it has seen the write side held, which clears the write pointer, and two
+``core_clk`` edges later, when that cleared pointer has crossed; its read side
+goes live then, unless the antenna domain is in reset. The antenna side
+samples that state through its own reset too. The write side accepts a
+sample only while the core side is up and from the first ``ant_clk`` edge
+after the antenna domain leaves reset, and after a hold for a core reset it
+opens three ``ant_clk`` edges after the core side is up again, once the read
+side can drain the FIFO. After its own reset, or such a hold, the write side
+treats the FIFO as not full for seven ``ant_clk`` edges, because the FIFO
+starts empty. The storage is not reset. A reset of either domain therefore
+empties the FIFO, and a sample that arrives while its write side is held is
+dropped.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``tap_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low,
@@ -870,9 +878,13 @@ While ``rst_core_n`` is low and ``rst_ant_n`` stays high:
   its clock gates stay enabled, because pt_enable resets to 1.
 
 The core domain leaves reset two ``core_clk`` edges after ``rst_core_n``
-rises. The first sample that the FIFO accepts is the one at the third rising
-``ant_clk`` edge after the core domain has left reset and run one
-``core_clk`` cycle, the fourth to sixth edge after ``rst_core_n`` rises.
+rises. The write side has been held since the reset reached the antenna
+domain, so the core side is up at the sixth ``core_clk`` edge after
+``rst_core_n`` rises (the seventh when the release falls close to an edge),
+and the first sample that the FIFO accepts is the one at the third rising
+``ant_clk`` edge after that, the sixth to tenth edge after ``rst_core_n``
+rises. A reset shorter than the antenna domain's view of it,
+two or three ``ant_clk`` edges, delays the core side until it sees the hold.
 Samples at earlier edges are dropped and counted.
 
 Antenna reset alone
@@ -904,9 +916,20 @@ edge. An earlier one is lost with its sample, and the block then waits one
 slot for the next sos. A release that falls close to an ``ant_clk`` edge
 can add one edge, as for every reset synchroniser.
 
-When both resets are asserted and the antenna side leaves reset after the
-core side, the core side also receives a restart. No slot is in progress
-then, so nothing is dropped or counted.
+Both resets
+~~~~~~~~~~~
+
+When the two resets overlap, released in either order or together, each
+domain does what it does alone, and the FIFO accepts samples from the later of
+two edges: the third rising ``ant_clk`` edge after ``rst_ant_n`` rises, and
+the third rising ``ant_clk`` edge after the core side is up, at the sixth
+``core_clk`` edge after ``rst_core_n`` rises. Released together, that is the
+sixth to tenth ``ant_clk`` edge after the release. Samples at earlier edges
+after the antenna domain has left reset are dropped and counted, and the
+first ``ant_sos`` honoured is the first one presented with ``ant_valid`` at or
+after that edge. When the antenna side leaves reset after the core side, the
+core side also receives a restart. No slot is in progress then, so nothing is
+dropped or counted.
 
 Crossings
 ---------
@@ -931,12 +954,15 @@ Crossings
    * - drop counter, Gray code
      - ant to core
      - ``roslyn_sync``, three flip-flops
-   * - antenna reset into the core side, core reset into the antenna side
+   * - antenna reset and write side held into the core side, core side up
+       into the antenna side
      - both
-     - ``roslyn_sync``, two flip-flops. The core domain exports its reset
-       with the release one ``core_clk`` edge late and the antenna domain
-       two ``ant_clk`` edges late, so that the other side never misses a
-       short reset.
+     - ``roslyn_sync``, two flip-flops. The antenna domain exports its reset
+       with the release two ``ant_clk`` edges late, so that the core side
+       never misses a short reset. The core side is up only once it has seen
+       the write side held, so the antenna side never misses a core reset.
+       The antenna side's synchroniser has no reset, so it follows the core
+       side through the antenna reset.
    * - ``rst_core_n``, ``rst_ant_n``
      - asynchronous inputs
      - ``roslyn_reset_sync``

@@ -60,9 +60,9 @@ reason = "asynchronous reset input, released through its own roslyn_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.ant_up[1]_reg", "u_fifo.core_up_reg"]
-to = ["u_fifo.u_ant_in_core.stage1_reg", "u_fifo.u_core_in_ant.stage1_reg"]
-reason = "each domain's synchronised reset, exported with a late release, is synchronised again into the other domain, which clears and holds its half of the FIFO at its own edges, so that the FIFO is reset as a unit"
+from = ["u_fifo.ant_up[1]_reg", "u_fifo.write_live_reg", "u_fifo.core_up_reg"]
+to = ["u_fifo.u_ant_in_core.stage1_reg", "u_fifo.u_write_in_core.stage1_reg", "u_fifo.u_core_in_ant.stage1_reg"]
+reason = "the antenna domain's synchronised reset, exported with a late release, and its write side's held state are synchronised into the core domain, and the core side's up state into the antenna domain; each half of the FIFO is cleared and held at its own edges, so that the FIFO is reset as a unit"
 
 [[crossing]]
 scheme = "qualified"
