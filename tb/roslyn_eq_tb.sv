@@ -505,34 +505,31 @@ module roslyn_eq_tb;
   endtask
 
   // Across a core reset, the samples registered from the third ant_clk edge after
-  // rst_core_n falls to the second edge after the core has left reset and run one cycle must
-  // all be dropped, and none registered after the sixth edge after rst_core_n rises may be.
-  // The hold starts one edge earlier in simulation, and the later edge allows for a release
-  // close to an edge.
-  int sent_by_ant_edge;
+  // rst_core_n falls to the second edge after the sixth core_clk edge after it rises must all
+  // be dropped, and none registered from the tenth ant_clk edge after the rise on may be. The
+  // samples before the reset reaches the antenna domain, at the second edge or later, are
+  // emptied out with the FIFO and not counted.
   int must_drop;
   int may_drop;
-
-  always @(posedge ant_clk)
-    sent_by_ant_edge = u_antenna.sent;
 
   task automatic count_held();
     int first;
     int from;
     must_drop = 0;
     may_drop = 0;
-    first = sent_by_ant_edge;
-    repeat (2) @(posedge ant_clk);
+    @(posedge ant_clk);
+    first = u_antenna.sent;
+    @(posedge ant_clk);
     from = u_antenna.sent;
     @(posedge rst_core_n);
     fork
       begin
-        repeat (3) @(posedge core_clk);
+        repeat (6) @(posedge core_clk);
         repeat (2) @(posedge ant_clk);
         must_drop = u_antenna.sent - from;
       end
       begin
-        repeat (6) @(posedge ant_clk);
+        repeat (9) @(posedge ant_clk);
         may_drop = u_antenna.sent - first;
       end
     join
@@ -1038,6 +1035,156 @@ module roslyn_eq_tb;
     reg_expect(RegStatus, StatusRestart, StatusRestart);
   endtask
 
+  realtime core_edge_at;
+
+  always @(posedge core_clk)
+    core_edge_at = $realtime;
+
+  // Both resets rise together, at offset after an ant_clk edge, while a chip arrives at every
+  // edge. The chips of the first two edges are ignored and the FIFO accepts from the sixth to
+  // the tenth edge, so the drops counted lie between the chips of edges 3 to 5 and those of
+  // edges 3 to 9. The chip of the 11th edge carries the only sos.
+  task automatic released_together(input real offset);
+    logic [31:0] status;
+    logic [31:0] slot_num;
+    logic [31:0] early;
+    logic [31:0] value;
+    realtime written;
+    realtime sos_edge;
+    real core_phase;
+    int ignored;
+    int fewest;
+    int most;
+    bit sos_due;
+
+    u_antenna.interval = 1;
+    u_antenna.start(chip_base[0] + 1, chip_count[0] - 1);
+    @(posedge core_clk);
+    #0.5;
+    core_reset_assert();
+    rst_ant_n = 1'b0;
+
+    repeat (20) @(posedge core_clk);
+    @(posedge ant_clk);
+    #(offset);
+    rst_ant_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_phase = $realtime - core_edge_at;
+    sos_due = 1'b0;
+
+    fork
+      // CTRL offered at once, the slot read once the sos is in
+      begin
+        @(posedge core_clk);
+        #1;
+        u_axi.add_write(RegCtrl, 32'h3, 4'hF);
+        u_axi.start_now = 1'b1;
+        axi_run();
+        written = $realtime;
+        wait (sos_due);
+        repeat (20) @(posedge core_clk);
+        reg_read(RegStatus, status);
+        reg_read(RegSlotNum, slot_num);
+        reg_read(RegFifoDrops, early);
+      end
+      // chip counts, then the sos chip and the rest of the slot
+      begin
+        repeat (2) @(posedge ant_clk);
+        ignored = u_antenna.sent;
+        repeat (3) @(posedge ant_clk);
+        fewest = u_antenna.sent - ignored;
+        repeat (4) @(posedge ant_clk);
+        most = u_antenna.sent - ignored;
+        @(posedge ant_clk);
+        u_antenna.start(chip_base[0], 701);
+        @(posedge ant_clk);
+        sos_edge = $realtime;
+        sos_due = 1'b1;
+        while (u_antenna.busy())
+          @(posedge ant_clk);
+        u_antenna.interval = 16;
+        u_antenna.start(chip_base[0] + 701, chip_count[0] - 701);
+      end
+    join
+
+    if (written > sos_edge)
+      fail($sformatf("CTRL was written %0.1f ns after the sos edge", written - sos_edge));
+    if ((status & StatusSlotBusy) == 0)
+      fail($sformatf("STATUS reads %08h after the sos of the 11th ant_clk edge after both resets rose", status));
+    if (slot_num[3:0] != 4'd1)
+      fail($sformatf("SLOT_NUM reads %0d after the sos of the 11th ant_clk edge after both resets rose, expected 1",
+                     slot_num[3:0]));
+    if ((status & StatusSlotBusy) != 0)
+      wait_slots(1, "the slot after both resets");
+
+    // the count must have stood still since the sos
+    u_antenna.stop();
+    u_antenna.interval = 1;
+    repeat (100) @(posedge core_clk);
+    reg_read(RegFifoDrops, value);
+    if (value[15:0] != early[15:0])
+      fail($sformatf("FIFO_DROPS rose from %0d to %0d while chips arrived after the sos", early[15:0], value[15:0]));
+    $display("both resets released %0.1f ns after an ant_clk edge and %0.2f ns after a core_clk edge:", offset,
+             core_phase, " FIFO_DROPS %0d, %0d to %0d expected, SLOT_NUM %0d", value[15:0], fewest, most,
+             slot_num[3:0]);
+    if (fewest < 1 || int'(value[15:0]) < fewest || int'(value[15:0]) > most)
+      fail($sformatf("FIFO_DROPS reads %0d after both resets were released together, expected %0d to %0d",
+                     value[15:0], fewest, most));
+    reg_expect(RegRestarts, 32'h0, 32'hFFFF);
+    reg_expect(RegStatus, StatusFifoDrop, StatusFifoDrop | StatusRestart | StatusSlotBusy);
+  endtask
+
+  // rst_ant_n rises while the core is held in reset for hold more cycles, and one chip comes
+  // at the third ant_clk edge after the rise. The antenna domain has left reset by then and
+  // the write side is held, so exactly that chip is counted.
+  task automatic ant_released_first(input int hold, input real ant_offset, input real core_offset);
+    logic [31:0] value;
+
+    @(posedge core_clk);
+    #0.5;
+    core_reset_assert();
+    repeat (3) @(posedge core_clk);
+    #2;
+    rst_ant_n = 1'b0;
+    repeat (6) @(posedge ant_clk);
+    #(ant_offset);
+    rst_ant_n = 1'b1;
+
+    fork
+      begin
+        repeat (2) @(posedge ant_clk);
+        u_antenna.send_one(u_antenna.chips[chip_base[0] + 1]);
+      end
+      begin
+        repeat (hold) @(posedge core_clk);
+        #(core_offset);
+        rst_core_n = 1'b1;
+      end
+    join
+    core_reset_settled();
+
+    repeat (52) @(posedge core_clk);
+    reg_read(RegFifoDrops, value);
+    $display("rst_ant_n released %0.2f ns after an ant_clk edge, rst_core_n %0d cycles later: FIFO_DROPS %0d",
+             ant_offset, hold, value[15:0]);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("FIFO_DROPS reads %0d after one chip with rst_ant_n released first, expected 1", value[15:0]));
+    reg_expect(RegRestarts, 32'h0, 32'hFFFF);
+  endtask
+
+  task automatic overlapping_resets();
+    real offsets [4];
+    if (chip_count[0] < 1200)
+      abort("case reset has too few chips for the overlapping resets");
+    offsets = '{1.5, 5.5, 9.5, 13.5};
+    foreach (offsets[i])
+      released_together(offsets[i]);
+
+    // holds of 10 to 30 cycles, releases spread over both clock periods
+    for (int i = 0; i < 12; i++)
+      ant_released_first(10 + (5 * i) % 21, 1.0 + 1.25 * i, 0.5 + real'((5 * i) % 12));
+  endtask
+
   // both domains from reset, as at power-up
   task automatic full_reset();
     @(posedge core_clk);
@@ -1053,6 +1200,7 @@ module roslyn_eq_tb;
 
   task automatic run_reset();
     run_reset_core();
+    overlapping_resets();
     full_reset();
     run_reset_ant();
   endtask
