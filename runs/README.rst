@@ -925,3 +925,22 @@ Changes after the freeze
   of branches. Synthesis gives 108,240 cells (107,796 before), 922,853 um2
   after scan replacement (920,220), with 17,319 scan flops (17,285). Its
   layout run is r66.
+- ``rtl/roslyn_ant_fifo.sv`` and ``rtl/roslyn_sync.sv`` mend the antenna
+  FIFO for overlapping resets (commit 17257c5). Reasons: the reset run's
+  two new cases, which fail on the RTL of 6ac8b6e (commit 6bbd646). With
+  both resets released together and a chip at every edge, the write side
+  took chips from the third ``ant_clk`` edge while the read side waited
+  nine ``core_clk`` cycles after its own reset, so the eight entries filled
+  and the chip of the 11th edge, the only sos, was dropped and no slot
+  began. With the antenna reset released first, the antenna side's view of
+  the core came out of reset as up, so one chip was taken while the core
+  was still in reset and later emptied out without being counted
+  (FIFO_DROPS 0 for 1). The antenna side's synchroniser of the core state
+  now has no reset, and the core side is up only once it has seen the
+  write side held and two edges more; the write side opens three
+  ``ant_clk`` edges after that. The bench passes (16 of 16 items, slot
+  45,925 cycles), with mutants 27 of 30 and 19 of 20 and coverage 98.9% of
+  lines and 98.3% of branches; the crossing check passes with the held
+  state added to the reset entry. Synthesis gives 107,965 cells (108,240
+  before), 922,697 um2 after scan replacement (922,853), with 17,318 scan
+  flops (17,319). Its layout run is r67.
