@@ -813,6 +813,17 @@ routing. Area is the standard-cell area as placed.
      - 116,712 after placement
      - 1.14 (placed, taps included)
      - r66_taps_overrun_fifo_repairs.rst
+   * - r67
+     - 17257c5, ebc0a62 (``make views`` from an empty build folder in a worktree; detailed route on 12 threads)
+     - sign-off, SIGNOFF OPEN (20 checks pass)
+     - -0.74 (placed), -0.98 (tree), -4.51 (global route), -1.56 (global route after repair)
+     - -7 (placed), -85 (tree), -1,620 (global route), -181 (after repair)
+     - +0.049 func and +0.050 shift after the fast-corner stage; +0.050 or more at every corner in both modes after the repair on the global routes
+     - 17,945 tracks (met1 7,711, met2 3,104, met3 6,521, met4 609)
+     - 125,510, 97,255, 91,662, 54,536, 38,765, 31,642, 28,717 and 26,666 after rounds 0 to 7; 24,163 after round 8
+     - 116,430 after placement
+     - 1.14 (placed, taps included)
+     - r67_overlapping_fifo_resets.rst
 
 RTL freeze
 ==========
