@@ -10,9 +10,9 @@ rebuilt signal from a 4,096-chip buffer in order of power. The block,
 chip-buffer banks flush with the core edge and the user-state memory below
 the north edge.
 
-![placed layout](runs/r66_placed.png)
+![placed layout](runs/r67_placed.png)
 
-Placed layout of run r66 on the edge-ring floorplan (macros grey, lanes red,
+Placed layout of run r67 on the edge-ring floorplan (macros grey, lanes red,
 lane array orange, CG solver purple, correlation dark blue, sequencer light
 blue, despreader green, register file pink, antenna FIFO brown, chip buffer
 yellow, pass-through stages black at the west and east edges; the white
@@ -20,9 +20,9 @@ upper pockets are soft-blocked).
 
 ## Targets and results
 
-The block is not signed off. The figures below are run r66's unless a
-row names another run; run r66 is described after run r55, the run
-before it. Run r55 is `make signoff` from a clean
+The block is not signed off. The figures below are run r67's unless a
+row names another run; run r67 is described after run r55, an earlier
+clean-checkout run. Run r55 is `make signoff` from a clean
 checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
 views and sign-off at commit dd8406c and its own checks at 83179cc, with
 every stage before them unchanged by its input hash
@@ -44,40 +44,45 @@ antennas, setup (-2.09 ns at the slow corner), hold (-0.21 ns), slew and
 capacitance, since no repair runs after routing: the ECO stage repairs
 hold, slew and most setup on a routed ring but cannot route its changes
 while the route is unfinished (run r57). The RTL was frozen at commit
-87bbbe9; four changes since then (commits 8a9b56b, fe5936f, daf74df with
-a252e65, and 8957d20) have their reasons in the runs table. Every miss
+87bbbe9; five changes since then (commits 8a9b56b, fe5936f, daf74df with
+a252e65, 8957d20 and 17257c5) have their reasons in the runs table. Every miss
 stands in `signoff/pending` with its figure.
 
-Run r66 lays out the RTL of commit 8957d20 from an empty build folder, with
-the flow of commit ebc0a62 (`runs/r66_taps_overrun_fifo_repairs.rst`). That
-RTL mends three faults: a user took part with taps that no solve had taken
-into use, a slot was dropped during its solve before the overrun rule
-held, and the antenna reset cleared the FIFO's read side asynchronously
-while the core ran. The bench runs tap_unused and overrun_solve and the
-crossing check with the reset entry narrowed fail on the RTL before it and
-pass on it. The flow's views hold the SRAM address and mask pins to
-0.75 ns, which sign-off holds to the constraints' 1.5 ns under a listed
-exception and `make check-sram-slew` reads on the routed database. Run
-r66's placement is not run r55's: placed WNS -0.90 ns, -0.86 ns after the
-tree, and the global route overflows by 19,049 tracks, against 11,617 for
-run r55's placement with the same straps (run r60); the cause was not
-traced. The repair on the global routes takes setup from -3.96 to
--1.45 ns and hold to +0.050 ns or more at every corner in both modes. The
-detailed route, on 12 threads, falls from 157,675 violations after round 0
-to 40,560 after round 8, where the flow stops it, against run r55's 14,123. Its sign-off ran at commit 4647a1e, with the same flow
-inputs, and records its figures in `runs/signoff.csv`; the own checks ran
-beside it. Sign-off ends in SIGNOFF OPEN: 20 checks pass, and routing,
+Run r67 lays out the RTL of commit 17257c5 from an empty build folder, with
+the flow of commit ebc0a62 (`runs/r67_overlapping_fifo_resets.rst`). That
+RTL mends the antenna FIFO for overlapping resets: with both resets
+released together the write side filled the FIFO before the read side
+could drain it and dropped the first sos, and with the antenna reset
+released first it took a sample while the core was in reset and emptied
+it uncounted. The write side now opens only once the core side is up and
+ready to read, and the core side is up only once it has seen the write
+side held. The bench's reset run covers both cases at several release
+phases and fails on the RTL before it. The RTL of run r66 (commit 8957d20,
+`runs/r66_taps_overrun_fifo_repairs.rst`) mended the taps in use, the
+overrun rule during the solve and the FIFO's reset into the running core,
+and run r67 keeps those mends. Run r67 places with WNS -0.74 ns, -0.98 ns
+after the tree, and its global route overflows by 17,945 tracks (run r66:
+19,049; run r55's placement with the same straps: 11,617, run r60). The
+repair on the global routes takes setup from -4.51 to -1.56 ns and hold to
++0.050 ns or more at every corner in both modes. The detailed route, on
+12 threads, falls from 125,510 violations after round 0 to 38,765 after
+round 4 and 24,163 after round 8, where the flow stops it (173 minutes;
+run r66: 40,560, run r55: 14,123). Its sign-off ran at commit f981587,
+with the same flow inputs, and records its figures in `runs/signoff.csv`;
+the own checks ran beside it. Sign-off ends in SIGNOFF OPEN: 20 checks pass, and routing,
 antennas, DRC, LVS, slack, clocks, electrical and goals are open, each in
-`signoff/pending` with its figure. Setup misses by 0.70 ns on register
-paths at the slow corner (22 endpoints), on the path from the tap
-receiver's `new_taps` to the sequencer's overrun comparison that the
-overrun rule's mend added, and by 0.81 ns at the `axi_phase` output; hold
-misses by 0.066 ns at the fast corner. The router leaves 19,530
-violations and the kit's deck 7,395 markers, none of them npc.2; static IR
-drop is 0.21% on the 217.12 um straps, and power 170 mW. `make
-check-sram-slew` passes with 0.520 ns at worst; `check-clock-routed`
-(947 ps), `fit-rc` (15 of 500 paths over 5%) and `check-margins` fail,
-and every other own check passes.
+`signoff/pending` with its figure. Setup misses by 0.88 ns on
+register paths at the slow corner (128 endpoints, 24.5 ns in all), led by
+the CG solver's tail and 103 endpoints in the lane array; the path from
+the tap receiver's `new_taps` to the sequencer's overrun comparison misses
+by 0.45 ns, and the `axi_phase` output by 0.30 ns. Hold misses by
+0.019 ns at the fast corner (2 endpoints). The router leaves 17,788 violations and
+the kit's deck 5,154 markers in 12 rules, none of them npc.2. Static IR drop is
+0.21% on the 217.12 um straps, and power 171 mW. `make
+check-sram-slew` passes; `check-clock` on the tree stage's database
+(502 ps against 375, a new miss: run r66 read 358 ps), `check-clock-routed`
+(959 ps), `fit-rc` and `check-margins` (59 endpoints) fail, and every other
+own check passes.
 
 The flow changed between runs r55 and r66
 (`runs/r58_to_r65_strap_pitch_and_repair_on_global_routes.rst`):
@@ -101,37 +106,37 @@ against 375, once its extraction reaches the timer (commit 475eb44).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs against the model | all pass | 12 of 12 pass | `make function`, RTL 8957d20, bench 523c8c1 |
+| bench runs against the model | all pass | 12 of 12 pass | `make function`, RTL 17257c5, bench 6bbd646 |
 | steady-state slot of three users, six lanes | at most 46,000 cycles | 45,925 (the first slot after reset: 45,635) | workload run, `make function`, 8957d20 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function`, 8957d20 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | `make function`, 8957d20 |
-| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, 4647a1e |
-| scan chains | 16, shift through every chain | 16 chains, 17,319 flops, shift passes (`make scan-sim`) | CI, 4647a1e (global placement) |
-| standard cells | about 40,000 placed | 108,240 synthesised, 922,853 um2 after scan replacement; 123,452 placed with taps, repair, tree and hold buffers | r66 |
-| starting utilization | 45% of the placeable core | 41.9%, a listed miss: every global route at 45% overflowed (19,137 tracks with the floorplan of r33) | r66; r33 |
-| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r66; r33 |
-| die aspect | 1.4 to 1.6 | 1.413 | r66 |
-| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.90 ns, TNS -7.2 ns | r66 |
-| core_clk after the clock tree | met | WNS -0.86 ns, TNS -27.7 ns | r66 |
-| global routing | no overflow before detailed routing | 19,049 tracks (met1 7,739, met2 3,399, met3 7,212, met4 699) with the straps at 217.12 um; WNS -3.96 ns there, -1.45 ns after the repair on the global routes; 11,617 tracks after run r55's placement with the same straps | r66; r60 |
-| utilization by region (`make check-regions`) | every region at most 65% after repair | passes: centre 52.7%, pockets 36.0% to 52.2%, south opening 48.7%, core 52.0% | r66 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function`, 17257c5 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | `make function`, 17257c5 |
+| control outputs known after reset | no X | known for 400 cycles (`make four-state`) | CI, f981587 |
+| scan chains | 16, shift through every chain | 16 chains, 17,318 flops, shift passes (`make scan-sim`) | CI, f981587 (global placement); r67 |
+| standard cells | about 40,000 placed | 107,965 synthesised, 922,697 um2 after scan replacement; 116,430 after placement with repair, 119,190 after the tree and hold repair, and 1,332 more from the repair on the global routes | r67 |
+| starting utilization | 45% of the placeable core | 41.9%, a listed miss: every global route at 45% overflowed (19,137 tracks with the floorplan of r33) | r67; r33 |
+| die area | at most 4,900,000 um2 | 5,390,170 um2 (2,760.00 x 1,952.96 um), a listed miss; 4,857,158 um2 at 45% | r67; r33 |
+| die aspect | 1.4 to 1.6 | 1.413 | r67 |
+| core_clk at ss 1.60 V 100 C, placed | WNS within about -0.6 ns | WNS -0.74 ns, TNS -7.0 ns | r67 |
+| core_clk after the clock tree | met | WNS -0.98 ns, TNS -84.6 ns | r67 |
+| global routing | no overflow before detailed routing | 17,945 tracks (met1 7,711, met2 3,104, met3 6,521, met4 609) with the straps at 217.12 um; WNS -4.51 ns there, -1.56 ns after the repair on the global routes; 11,617 tracks after run r55's placement with the same straps | r67; r60 |
+| utilization by region (`make check-regions`) | every region at most 65% after repair | passes: centre 52.8%, pockets 35.6% to 52.2%, south opening 49.7%, core 52.1% | r67 |
 | floorplan and scan (`make check-placed`) | ring roles, flush edges, no port 0 pin on the core edge, tied port 1, channels, pocket and corner blockages, pins, layers, scan, outline | passes, with the die area printed as the listed miss; each item seen to fail on a faulty database | CI, c7c0e3c; r46 |
 | constraints before routing | sign-off's early checks | pass on the global placement | `signoff run --early`, CI, c7c0e3c |
-| hold after the tree, fast corner alone | met in both modes | +0.044 ns in func and +0.050 ns in shift after 1,214 and 6 hold buffers | r66 |
+| hold after the tree, fast corner alone | met in both modes | +0.049 ns in func and +0.050 ns in shift after 1,136 and 8 hold buffers | r67 |
 | stage margins (`make check-margins`) | at most 10% of the period | synthesis 40%; at 10% (a 90% target) placed WNS is -1.74 ns, -2.33 ns after the tree and -5.50 ns at the global route | r59 |
-| endpoints that met the tree's margin and fail after routing (`make check-margins`) | none | 1, the lane's `op_a_re[3]` at -0.074 ns (routed WNS -0.888 ns by the check's own reading) | r66 |
-| layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.5%); 15 of 500 paths differ by more than 5%, worst -8.04% | r66 |
-| timing views (`make check-views`) | each arc within 30 ps of flat timing | within 3 ps at every corner, 1,502 arcs a corner | r66 |
-| clock arrival spread on the routed tree (`make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 947 ps for core_clk's registers (358 ps on the tree stage's database) | r66 |
-| detailed routing | clean | converges too slowly to finish: 157,675 violations after round 0, 54,728 after round 4 and 40,560 after round 8, where the flow stops (198 minutes on 12 threads); sign-off counts 19,530, 7,728 of them met1 shorts; run r55 stood at 14,123 after round 8 | r66; r55 |
-| antennas | none | 1,432 nets (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r66; r61 |
-| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r66 |
-| setup and hold, extracted | met | setup -0.70 ns on register paths at the slow corner (22 endpoints, 8.9 ns in all), from `u_tap_rx/new_taps[0]` to the sequencer's `overrun_seen`, a path that the overrun rule of 8957d20 added; `axi_phase` output -0.81 ns; typical +0.42, fast +0.96 ns; hold -0.066 ns at the fast corner (5 endpoints) and -0.029 ns at the `pt_out` outputs, in both modes; no repair after routing | sign-off, r66 |
-| slew, capacitance | within Liberty and the SDC | 353 pins over the slew limit and 35 over capacitance at the slow corner, 37 and 23 slew misses at the typical and fast ones | sign-off, r66 |
-| slew at the SRAM address and mask pins (`make check-sram-slew`) | at most 0.75 ns, both modes, every corner | worst 0.520 ns (slow corner) on 88 live pins; sign-off holds them to 1.5 ns under a listed exception | r66 |
-| DRC, LVS | clean | 7,395 markers in 14 rules of the kit's deck, none of them npc.2; the GDS holds every shape, but 251 shorts and 11,090 wires touching the SRAMs' inner met1 | sign-off, r66 |
-| static IR drop | 3% per rail | 0.21% (3.3 mV) with the straps at 217.12 um, an estimate on the SRAMs' stated power | sign-off, r66 |
-| full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` | sign-off, r66 |
+| endpoints that met the tree's margin and fail after routing (`make check-margins`) | none | 59, all in the lane array, worst lane 2's clock gate enable at -0.519 ns | r67 |
+| layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.3%); 116 of 500 paths differ by more than 5%, worst +18.18% at `axi_phase` | r67 |
+| timing views (`make check-views`) | each arc within 30 ps of flat timing | within 2 ps at every corner, 1,502 arcs a corner | r67 |
+| clock arrival spread after the tree and on the routed tree (`make check-clock`, `make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 502 ps for core_clk's registers on the tree stage's database (run r66: 358 ps), 959 ps on the routed tree | r67 |
+| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8 | r67; r55 |
+| antennas | none | 1,400 nets (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r67; r61 |
+| final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r67 |
+| setup and hold, extracted | met | setup -0.88 ns on register paths at the slow corner (128 endpoints, 24.5 ns in all), from the CG solver's `tail_valid` to `sig_im[21]`, 103 of the endpoints in the lane array; `new_taps` to the sequencer's `overrun_seen` -0.45 ns; `axi_phase` output -0.30 ns; hold -0.019 ns at the fast corner (2 endpoints), in both modes; no repair after routing | sign-off, r67 |
+| slew, capacitance | within Liberty and the SDC | 341 pins over the slew limit and 41 over capacitance at the slow corner, 78 and 25 slew misses at the typical and fast ones | sign-off, r67 |
+| slew at the SRAM address and mask pins (`make check-sram-slew`) | at most 0.75 ns, both modes, every corner | worst 0.589 ns (slow corner) on 88 live pins; sign-off holds them to 1.5 ns under a listed exception | r67 |
+| DRC, LVS | clean | 5,154 markers in 12 rules of the kit's deck, none of them npc.2; the GDS holds every shape, but 266 shorts and 11,680 wires touching the SRAMs' inner met1 | sign-off, r67 |
+| static IR drop | 3% per rail | 0.21% (3.3 mV) with the straps at 217.12 um, an estimate on the SRAMs' stated power | sign-off, r67 |
+| full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` | sign-off, r67 |
 
 ## Open items
 
@@ -153,10 +158,10 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   The met4 straps at 217.12 um take a third off the overflow and 29% off
   the detailed route's round 4 (19,168 against 27,056; runs r60, r64); the
   present flow, with its repairs on the global routes, stood at 23,619
-  after round 4 against run r55's 27,056 (run r65). Run r66, the present
-  flow with the RTL of 8957d20 and its own placement, overflows by 19,049
-  tracks and reads 54,728 after round 4 and 40,560 after round 8, in
-  198 minutes on 12 threads.
+  after round 4 against run r55's 27,056 (run r65). Run r67, the present
+  flow with the RTL of 17257c5 and its own placement, overflows by 17,945
+  tracks and reads 38,765 after round 4 and 24,163 after round 8, in
+  173 minutes on 12 threads (run r66: 19,049 tracks, 40,560).
 - A routed database can be resumed for more rounds only after the wires
   around each pin that the router then finds no access to (DRT-1231) are
   removed (runs r44 and r45). The flow has no such resumable stage yet.
@@ -173,37 +178,39 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   least 1.4 bounds how far the outline can grow. At 45% with the new
   straps the die is 5,217,504 um2, still over the goal, and the global
   route overflows by 23,758 tracks (run r62).
-- Size: the design is 107,796 cells against about 40,000 planned.
-- Timing: on run r66's routed database, extracted, setup misses by
-  0.70 ns on register paths at the slow corner (22 endpoints), led by the
-  path from the tap receiver's `new_taps` to the sequencer's
-  `overrun_seen`, which the overrun rule of commit 8957d20 added (the users
-  with taps, their lowest offset and the comparison with W - S in one
-  cycle); the `axi_phase` output misses by 0.81 ns. Hold misses by
-  0.066 ns at the fast corner (5 endpoints from the pass-through stage to
-  scan-data inputs of bank 3) and by 0.029 ns at the `pt_out` outputs.
-  core_clk's port registers spread 0.582 ns around their mean at the slow
-  corner against 0.5, and 70 clock pins are over 150 ps at the typical
-  corner.
+- Size: the design is 107,965 cells against about 40,000 planned.
+- Timing: on run r67's routed database, extracted, setup misses by
+  0.88 ns on register paths at the slow corner (128 endpoints), led by the
+  CG solver's tail (`tail_valid` to `sig_im[21]`), with 103 of the
+  endpoints in the lane array. The path from the tap receiver's
+  `new_taps` to the sequencer's `overrun_seen`, which the overrun rule of
+  commit 8957d20 added (the users with taps, their lowest offset and the
+  comparison with W - S in one cycle), misses by 0.45 ns. The `axi_phase`
+  output misses by 0.30 ns, and hold by 0.019 ns at the fast corner
+  (2 endpoints, the correlation's store into the despreader queue's scan
+  input). 38 clock pins are over 150 ps at the typical corner (173 ps at
+  the register file's `user_code`).
 - Stage margins: synthesis maps at 60% of the period. At 90% the lane
   array's staging slot (`feed_used` into the window registers) and the CG
   solver's tail miss by 1.74 ns placed and 2.33 ns after the tree, and the
   global route overflows by 24,133 tracks (run r59); those paths need
   pipelining first.
-- Antennas are not repaired: 1,432 nets break the rule in run r66. A
+- Antennas are not repaired: 1,400 nets break the rule in run r67. A
   repair on the global routes with a 30% ratio margin left none there,
   but its 5,555 diodes and jumpers on 762 nets slowed the detailed route
   to 75,866 violations after round 3 against 41,422 (run r61), so it is
   not in the flow.
 - Hold, setup and the electrical limits are repaired on the global
   routes (`make grt_repair`), and no repair runs after routing.
-- `make check-clock-routed` fails on run r66's routed database: core_clk's
-  registers spread 947 ps against 375 ps, where the tree stage left
-  358 ps; the unfinished route detours the tree.
-- `fit-rc` and `check-margins` fail on run r66's routed database: every
-  layer lies within 5% of OpenRCX, but 15 of the 500 worst paths are
-  estimated more than 5% off extraction (worst -8.04%), and one endpoint
-  that met the tree's margin fails after routing (-0.074 ns). DRC and LVS
+- `make check-clock` fails on run r67's tree stage: core_clk's registers
+  spread 502 ps against 375 ps (run r66's tree: 358 ps). The cause was not
+  traced. `make check-clock-routed` reads 959 ps on the routed tree, and
+  576 ps on the ungated branch; the unfinished route detours the tree.
+- `fit-rc` and `check-margins` fail on run r67's routed database: every
+  layer lies within 5% of OpenRCX, but 116 of the 500 worst paths are
+  estimated more than 5% off extraction (worst +18.18% at `axi_phase`;
+  run r66: 15 paths, -8.04%), and 59 endpoints that met the tree's margin
+  fail after routing (worst -0.519 ns at lane 2's clock gate). DRC and LVS
   misses are the route's violations; no npc.2 marker is left.
 - Release 1.0 (tag `v1.0`) hands over the block as run r55 built it, from
   the best routed database: not signed off, with every miss in
@@ -211,8 +218,10 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of 4a5d47e with an empty HOME in
-  1,225 s (20 minutes); the commit after it changes only this line.
+- CI: `.ci/run` passed on a fresh clone of f981587 with an empty HOME in
+  1,522 s (25 minutes, beside run r67's detailed route); the commits after
+  it change the documents, the run records, the open items and the header
+  of one generated list.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
