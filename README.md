@@ -218,10 +218,8 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of f981587 with an empty HOME in
-  1,522 s (25 minutes, beside run r67's detailed route); the commits after
-  it change the documents, the run records, the open items and the header
-  of one generated list.
+- CI: `.ci/run` passed on a fresh clone of 7de6d68 with an empty HOME in
+  1,100 s (18 minutes); the commit after it changes only this line.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
