@@ -234,26 +234,27 @@ if {[info exists ::env(REPAIR_SESSION)]} {
 }
 
 # the sessions
-# Setup and the electrical limits at the slow corner first; then hold at each corner, the
-# fast corner first, in the functional mode and then in shift; the fill last.
-#
-# The antenna round (the "antenna" session) is not in the sequence. On run r61's global
-# routes it left no net over the rule, with 5,555 diodes and jumpers on 762 nets, but the
-# detailed route then stood at 178,996, 134,368, 125,929 and 75,866 violations after rounds
-# 0 to 3, against 148,278, 82,548, 75,007 and 41,422 for run r55; the same global routes
-# repaired without it stood at 123,801 after round 0 (run r65), and the straps alone at
-# 115,672 and 68,141 after rounds 0 and 1 (run r64). Run ahead of hold it also kept hold
-# clean (run r63), which the sequence without it does as well (run r65).
+# Setup and the electrical limits at the slow corner first; then the antenna diodes and
+# jumpers; then hold at each corner, the fast corner first, in the functional mode and then
+# in shift; a last antenna round for the hold buffers' nets, and the fill. With the antenna
+# repair after hold, its diodes and jumpers on run r61's global routes took hold back to
+# -0.079 ns at the fast corner (90 endpoints) and -0.046 ns at the typical one; with it
+# ahead of hold every mode and corner ended at +0.050 ns or more (run r63). The antenna
+# rounds slow the detailed route: on run r61's global routes it stood at 178,996 and
+# 75,866 violations after rounds 0 and 3, against 123,801 and 38,174 on the same global
+# routes repaired without them (runs r61 and r65).
 set db $flow_dir/grt.odb
 set session 0
 foreach repair {
     {func ss_100C_1v60 design setup}
+    {func ss_100C_1v60 antenna}
     {func ff_n40C_1v95 hold}
     {func tt_025C_1v80 hold}
     {func ss_100C_1v60 hold}
     {shift ff_n40C_1v95 hold}
     {shift tt_025C_1v80 hold}
     {shift ss_100C_1v60 hold}
+    {func ss_100C_1v60 antenna}
     {func ss_100C_1v60 fill}
 } {
     set said $flow_dir/grt_repair_[incr session]_[join [lrange $repair 0 1] _].log
