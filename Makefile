@@ -178,7 +178,7 @@ include $(sort $(wildcard mk/*.mk))
 # run even when sign-off or one of them fails; the target then fails.
 OWN_CHECKS := four-state four-state-fault scan-sim scan-sim-fault check-regions check-regions-fault \
 	check-clock check-clock-fault check-clock-routed check-pt-bus check-pt-bus-fault check-pt-bus-routed fit-rc check-margins \
-	check-views check-views-fault check-sram-slew check-sram-slew-fault
+	check-views check-views-fault check-sram-slew check-sram-slew-fault check-cuts check-cuts-fault
 signoff: views
 	status=0; \
 	signoff run signoff/roslyn_eq.toml -D flow=$(FLOW) --out build/signoff/roslyn_eq || status=$$?; \

@@ -2,7 +2,7 @@ PHYSCHECKS ?= build/physchecks
 
 
 .PHONY: check-placed check-placed-fault check-regions check-regions-fault check-clock check-clock-fault check-pt-bus check-pt-bus-fault check-clock-routed check-pt-bus-routed
-.PHONY: check-sram-slew check-sram-slew-fault
+.PHONY: check-sram-slew check-sram-slew-fault check-cuts check-cuts-fault
 
 # Fault runs of the floorplan check outside CI, one faulty database each; check-placed-faults
 # runs them all, with the turned bank of CI.
@@ -65,6 +65,29 @@ check-sram-slew-fault: finish
 		echo "$@: the loaded addr0 net was rejected"; \
 	else \
 		tail -n 20 $(PHYSCHECKS)/sram_slew_fault.log; echo "$@: the check failed for another reason"; exit 1; \
+	fi
+
+# Every via cut of the GDS, the SRAMs' own cuts included, a rectangle once merged
+# (flow/check_cuts.py): sign-off's DRC reads none of an SRAM's cuts.
+check-cuts: gds
+	@mkdir -p $(PHYSCHECKS)
+	$(KLAYOUT_PYTHON) flow/check_cuts.py --gds $(FLOW)/final.gds --top roslyn_eq --report $(PHYSCHECKS)/cuts.txt
+
+# The same check on a copy with a cut of the block over a via cut of an SRAM, which it must
+# name as the one merged cut that is not a rectangle.
+check-cuts-fault: gds
+	@mkdir -p $(PHYSCHECKS)
+	@if $(KLAYOUT_PYTHON) flow/check_cuts.py --gds $(FLOW)/final.gds --top roslyn_eq --report $(PHYSCHECKS)/cuts_fault.txt \
+		--fault $(PHYSCHECKS)/cuts_fault.gds > $(PHYSCHECKS)/cuts_fault.log 2>&1; then \
+		echo "$@: the check passed a cut over an SRAM's cut"; exit 1; \
+	fi; \
+	spot=$$(sed -n 's/^check-cuts: a via cut added at (\([^)]*\)) um over .*/\1/p' $(PHYSCHECKS)/cuts_fault.log); \
+	x=$$(echo "$$spot" | cut -d, -f1); y=$$(echo "$$spot" | cut -d, -f2 | tr -d ' '); \
+	if [ -n "$$spot" ] && awk -v x="$$x" -v y="$$y" '/^via at / { gsub(/[(),]/, " "); if ($$3 <= x && $$6 >= x && $$4 <= y && $$7 >= y) found = 1 } END { exit !found }' $(PHYSCHECKS)/cuts_fault.txt; then \
+		grep -E "^(check-cuts|via:)" $(PHYSCHECKS)/cuts_fault.log; \
+		echo "$@: the cut over an SRAM's cut was rejected"; \
+	else \
+		tail -n 20 $(PHYSCHECKS)/cuts_fault.log; echo "$@: the check failed for another reason"; exit 1; \
 	fi
 
 # Faulty databases, written under $(PHYSCHECKS) from the database in SOURCE_DB.
