@@ -824,6 +824,17 @@ routing. Area is the standard-cell area as placed.
      - 116,430 after placement
      - 1.14 (placed, taps included)
      - r67_overlapping_fifo_resets.rst
+   * - r68
+     - 17257c5, 4e7864b (``make gds`` from an empty build folder; antenna repair on the global routes; detailed route on 12 threads)
+     - detailed route, stopped in round 5; no routed database
+     - -0.74 (placed), -0.98 (tree), -4.51 (global route), -1.56 (global route after repair)
+     - -7 (placed), -85 (tree), -1,620 (global route), -187 (after repair)
+     - +0.049 func and +0.050 shift after the fast-corner stage; +0.050 or more at every corner in both modes after the repair on the global routes
+     - 17,945 tracks (met1 7,711, met2 3,104, met3 6,521, met4 609)
+     - 195,403, 158,913, 151,120, 100,404 and 80,157 after rounds 0 to 4 (231 minutes); stopped in round 5
+     - 116,430 after placement
+     - 1.14 (placed, taps included)
+     - r68_antenna_repair_and_cuts_in_srams.rst
 
 RTL freeze
 ==========
