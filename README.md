@@ -22,8 +22,8 @@ upper pockets are soft-blocked).
 
 The block is not signed off. The figures below are run r67's unless a
 row names another run; run r67 is described after run r55, an earlier
-clean-checkout run. Run r55 is `make signoff` from a clean
-checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
+clean-checkout run, and run r68 after both. Run r55 is `make signoff`
+from a clean checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
 views and sign-off at commit dd8406c and its own checks at 83179cc, with
 every stage before them unchanged by its input hash
 (`runs/r55_clean_checkout_signoff.rst`). It rebuilds the block to GDS in
@@ -97,12 +97,31 @@ to -1.95 ns, the slow corner's slew and capacitance misses from 1,868 and
 351 to 261 and 2, and hold to +0.050 ns or more at every corner in both
 modes (runs r61, r65); stitching buffers every `scan_in` port; the fill
 keeps a `fill_1` left of every `and2_0` (the cause of the ten npc.2
-markers). Run r61 (`make signoff` with those changes and an antenna round
-on the global routes) was stopped after round 3 of its detailed route at
-75,866 violations against run r55's 41,422: the antenna round's diodes and
-jumpers caused it (runs r64, r65), and the flow now repairs no antennas.
+markers).
 `make check-clock-routed` reads run r55's routed tree at 918 ps of spread
 against 375, once its extraction reaches the timer (commit 475eb44).
+
+Run r68 (`runs/r68_antenna_repair_and_cuts_in_srams.rst`) is the present
+flow, commit 4e7864b, from an empty build folder with the RTL of 17257c5.
+The flow now repairs antennas on the global routes: diodes and jumpers at
+a 30% ratio margin, after the slow corner's setup repair and again after
+hold. On run r68's global routes, which up to that stage are run r67's,
+that took 2,090 nets over the rule to 1 (4,811 diodes and 1,165 jumpers),
+with setup at -1.56 ns and hold at +0.050 ns or more at every corner in
+both modes as before. The diodes and jumpers slow the detailed route: on
+12 threads it stood at 195,403, 158,913, 151,120, 100,404 and 80,157
+violations after rounds 0 to 4, against run r67's 125,510, 97,255, 91,662,
+54,536 and 38,765, and took 231 minutes for those five rounds (run r67:
+173 minutes for all nine). Run r68 was stopped during round 5 for lack of
+time, so it has no routed database, no GDS and no sign-off; every routed
+figure below is run r67's, without the antenna repair. Run r68 also traced
+the via faults of the kit's rules via.1a and via3.1 that a layout of the
+flow of run r67 showed: all lie inside the SRAMs' outlines, where the
+global route sends 81 nets on met1 and 107 on met2 more than 30 um into
+the SRAMs, over their obstructions, and the detailed router leaves its
+cuts on the SRAMs' own. Sign-off's DRC reads none of an SRAM's cuts, so it
+cannot see them; `make check-cuts` reads the whole GDS and stands in, and
+on a layout of the grid stage finds the SRAMs' own cuts clean.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -128,13 +147,14 @@ against 375, once its extraction reaches the timer (commit 475eb44).
 | layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.3%); 116 of 500 paths differ by more than 5%, worst +18.18% at `axi_phase` | r67 |
 | timing views (`make check-views`) | each arc within 30 ps of flat timing | within 2 ps at every corner, 1,502 arcs a corner | r67 |
 | clock arrival spread after the tree and on the routed tree (`make check-clock`, `make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 502 ps for core_clk's registers on the tree stage's database (run r66: 358 ps), 959 ps on the routed tree | r67 |
-| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8 | r67; r55 |
-| antennas | none | 1,400 nets (no repair); a repair on the global routes left none there, but the detailed route then stood at 75,866 violations after round 3 against 41,422 (r61) | sign-off, r67; r61 |
+| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8; with the antenna repair 195,403 after round 0, 100,404 after round 3 and 80,157 after round 4, where the run was stopped (231 minutes) | r67; r55; r68 |
+| antennas | none | 1,400 nets, by a flow without antenna repair; the present flow repairs on the global routes, 2,090 nets to 1 there (r68), and its routed figure does not exist yet | sign-off, r67; r68 |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r67 |
 | setup and hold, extracted | met | setup -0.88 ns on register paths at the slow corner (128 endpoints, 24.5 ns in all), from the CG solver's `tail_valid` to `sig_im[21]`, 103 of the endpoints in the lane array; `new_taps` to the sequencer's `overrun_seen` -0.45 ns; `axi_phase` output -0.30 ns; hold -0.019 ns at the fast corner (2 endpoints), in both modes; no repair after routing | sign-off, r67 |
 | slew, capacitance | within Liberty and the SDC | 341 pins over the slew limit and 41 over capacitance at the slow corner, 78 and 25 slew misses at the typical and fast ones | sign-off, r67 |
 | slew at the SRAM address and mask pins (`make check-sram-slew`) | at most 0.75 ns, both modes, every corner | worst 0.589 ns (slow corner) on 88 live pins; sign-off holds them to 1.5 ns under a listed exception | r67 |
 | DRC, LVS | clean | 5,154 markers in 12 rules of the kit's deck, none of them npc.2; the GDS holds every shape, but 266 shorts and 11,680 wires touching the SRAMs' inner met1 | sign-off, r67 |
+| via cuts, the SRAMs' own included (`make check-cuts`) | every merged cut a rectangle (the kit's via.1a to via4.1) | passes on the grid stage's GDS (11.1 million cuts); not run on a routed GDS; a layout of the flow of r67 was reported with three via cuts and one via3 cut that are not, all inside the SRAMs | r68 (grid stage) |
 | static IR drop | 3% per rail | 0.21% (3.3 mV) with the straps at 217.12 um, an estimate on the SRAMs' stated power | sign-off, r67 |
 | full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` | sign-off, r67 |
 
@@ -195,13 +215,26 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   solver's tail miss by 1.74 ns placed and 2.33 ns after the tree, and the
   global route overflows by 24,133 tracks (run r59); those paths need
   pipelining first.
-- Antennas are not repaired: 1,400 nets break the rule in run r67. A
-  repair on the global routes with a 30% ratio margin left none there,
-  but its 5,555 diodes and jumpers on 762 nets slowed the detailed route
-  to 75,866 violations after round 3 against 41,422 (run r61), so it is
-  not in the flow.
-- Hold, setup and the electrical limits are repaired on the global
-  routes (`make grt_repair`), and no repair runs after routing.
+- Antennas: the flow repairs them on the global routes, where on run
+  r68 it took 2,090 nets over the rule to 1, but no layout of the present
+  flow has been routed to the end: its diodes and jumpers slow the
+  detailed route (80,157 violations after round 4 against run r67's
+  38,765, in 231 minutes), and run r68 was stopped during round 5 for
+  lack of time. The last routed figure, 1,400 nets, is run r67's, without
+  the repair. The SRAMs' input pins carry a gate area of 0.06 um2 in
+  run-time copies of their LEFs, and every input pin of the cell library
+  has its own; the metal inside the SRAMs, which `check_antennas` does not
+  see, is not counted by any check of the project.
+- Via cuts inside the SRAMs: the global route sends 81 nets on met1 and
+  107 on met2 more than 30 um into the SRAMs, over their obstructions
+  (run r68), and where the detailed router leaves a cut on one of an
+  SRAM's own cuts the merged shape breaks the kit's via.1a or via3.1.
+  Sign-off's DRC reads no SRAM cut, so `make check-cuts` stands in (listed
+  in `signoff/pending` with a reason that starts with 'tool:'); it passes
+  on run r68's grid stage and has not run on a routed GDS. Nothing keeps
+  the global route off the SRAMs yet.
+- Hold, setup, the electrical limits and antennas are repaired on the
+  global routes (`make grt_repair`), and no repair runs after routing.
 - `make check-clock` fails on run r67's tree stage: core_clk's registers
   spread 502 ps against 375 ps (run r66's tree: 358 ps). The cause was not
   traced. `make check-clock-routed` reads 959 ps on the routed tree, and
@@ -218,8 +251,9 @@ against 375, once its extraction reaches the timer (commit 475eb44).
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of 7de6d68 with an empty HOME in
-  1,100 s (18 minutes); the commit after it changes only this line.
+- CI: `.ci/run` passed on a fresh clone of f1fa1ad with an empty HOME in
+  1,512 s (25 minutes, at a low priority beside run r68's detailed route);
+  the commits after it change only documents and run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
@@ -247,6 +281,7 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin; `check-clock-routed` and `check-pt-bus-routed` run the two on the routed database |
 | `make check-sram-slew`, `make check-sram-slew-fault` | the slew at every live SRAM address and mask pin on the routed database, both modes, every corner, against the flow's 0.75 ns; the twin puts 1 pF on one `addr0` net |
+| `make check-cuts`, `make check-cuts-fault` | every via cut of the GDS, the SRAMs' own included, a rectangle once merged, against the kit's via rules that sign-off's DRC cannot apply to cuts over an SRAM's; the twin adds a cut over one of a bank's via cuts |
 | `make check-views`, `make check-views-fault` | each corner's timing model against flat timing of the routed block on the same SPEF, within 30 ps an arc, with the table in `build/views/check_views_CORNER.txt`; the twin hands it a slow model with the setup arcs of `tap_valid` and `axi_wvalid` 50 ps late |
 | `make four-state`, `make scan-sim` | the four-state simulation after reset and the scan shift simulation |
 | `make report-placed` | the 20 worst paths of each clock after placement |
