@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn gpl place stitch tree cts grt grt_repair drt finish eco gds views early ci-flow flow clean-flow
+.PHONY: ci ci-sims signoff own-checks bench function picture report-placed tech synth scan floorplan macros pins pdn gpl place stitch tree cts grt grt_repair drt antenna finish eco gds views early ci-flow flow clean-flow
 
 flow: place check-placed
 
@@ -105,18 +105,23 @@ grt: cts
 # Repair on the global routes: the electrical limits and setup at the slow corner, hold at
 # each corner in both modes, one session each, then the fill.
 grt_repair: grt
-	$(call stage,grt_repair,flow/grt_repair.tcl flow/padding.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc build/tech/antenna.tcl $(FLOW)/grt.odb,$(FLOW)/repaired.odb,$(OPENROAD) flow/grt_repair.tcl)
+	$(call stage,grt_repair,flow/grt_repair.tcl flow/padding.tcl flow/fill.tcl flow/layer_rc.tcl $(COMMON) $(CONSTRAINTS) constraints/shift.sdc $(FLOW)/grt.odb,$(FLOW)/repaired.odb,$(OPENROAD) flow/grt_repair.tcl)
 	@cat $(FLOW)/grt_repair_timing.txt
 
 drt: grt_repair
 	$(call stage,drt,flow/drt.tcl $(COMMON) $(FLOW)/repaired.odb,$(FLOW)/routed.odb,$(OPENROAD) flow/drt.tcl)
 	@grep "^drt:" $(FLOW)/drt.log
 
-finish: drt
-	$(call stage,finish,flow/finish.tcl $(COMMON) $(FLOW)/routed.odb,$(FLOW)/final.odb,$(OPENROAD) flow/finish.tcl)
+# Antenna repair on the detailed route: diodes, an incremental route and the fill again.
+antenna: drt
+	$(call stage,antenna,flow/antenna.tcl flow/padding.tcl flow/fill.tcl $(COMMON) $(FLOW)/routed.odb,$(FLOW)/antenna.odb,$(OPENROAD) flow/antenna.tcl)
+	@grep "^antenna:" $(FLOW)/antenna.log
+
+finish: antenna
+	$(call stage,finish,flow/finish.tcl $(COMMON) $(FLOW)/antenna.odb,$(FLOW)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 # Trial ECO on the routed database: repair on extracted parasitics and an incremental
-# route, written to eco.odb. It is not in the chain: finish still reads routed.odb.
+# route, written to eco.odb. It is not in the chain: finish reads antenna.odb.
 eco: drt
 	$(call stage,eco,flow/eco.tcl flow/padding.tcl flow/cut_resistance.tcl flow/layer_rc.tcl flow/corners.tcl $(COMMON) $(CONSTRAINTS) $(FLOW)/routed.odb,$(FLOW)/eco.odb,$(OPENROAD) flow/eco.tcl)
 

@@ -24,10 +24,7 @@ detailed_route -output_drc $flow_dir/drt_violations.rpt -drc_report_iter_step 1 
 stage_time "detailed route" $step
 
 # antennas
-# They are repaired on the global routes (flow/grt_repair.tcl) and checked here, not
-# repaired again. A repair round here (repair_antennas, then detailed_route again) routed
-# the whole block anew from its first round, 183,724 violations, which is another hour
-# (run r09).
+# Checked here and repaired on these wires in the next stage (flow/antenna.tcl).
 set violations [detailed_route_num_drvs]
 puts "drt: $violations violations after detailed routing"
 check_antennas -report_file $flow_dir/drt_antennas.rpt

@@ -2,7 +2,7 @@ source flow/common.tcl
 set start [clock seconds]
 
 read_libraries ss_100C_1v60
-read_db $flow_dir/routed.odb
+read_db $flow_dir/antenna.odb
 
 # metal fill, by the installed platform's density rules on met1 to met4 only, because
 # met5 belongs to the chip outside the power grid

@@ -17,6 +17,7 @@
 # corner too (see flow/hold.tcl).
 source flow/common.tcl
 source flow/padding.tcl
+source flow/fill.tcl
 set start [clock seconds]
 
 proc read_text {name} {
@@ -77,7 +78,7 @@ proc cell_masters {} {
 }
 
 # one session: REPAIR_SESSION names the mode, the corner and the repairs (design, setup,
-# hold, antenna, fill); REPAIR_IN the database read, REPAIR_OUT the one written
+# hold, fill); REPAIR_IN the database read, REPAIR_OUT the one written
 if {[info exists ::env(REPAIR_SESSION)]} {
     set repairs [lassign $::env(REPAIR_SESSION) mode corner]
     set_thread_count 4
@@ -136,125 +137,32 @@ if {[info exists ::env(REPAIR_SESSION)]} {
     figures after
     stage_time "repair $mode $corner" $step
 
-    # antennas
-    # Repaired on the global routes with a 30% ratio margin, so that one pass serves. The SRAM
-    # input pins must carry the gate area of the run-time LEF copies that sign-off reads,
-    # which the global routing stage gave them and the database keeps.
-    if {"antenna" in $repairs} {
-        set step [clock seconds]
-        source build/tech/antenna.tcl
-        foreach name $sram_masters {
-            foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
-                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
-                    && ![$mterm hasDefaultAntennaModel]} {
-                    error "repair: $name/[$mterm getName] has no antenna model, so antenna repair would not protect it"
-                }
-            }
-        }
-        set cells_before [llength [$block getInsts]]
-        repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-        check_placement -verbose
-        puts "repair: [expr {[llength [$block getInsts]] - $cells_before}] antenna diodes inserted"
-        stage_time "antenna repair" $step
-    }
-
-    # decap and fill
-    # The and2_0 keeps one free site on its left through every legalization (flow/padding.tcl),
-    # but the filler placement then covered that site with a decap_12 wherever it joined a
-    # wider gap: all ten npc.2 markers of run r55's sign-off lie between an and2_0 and a
-    # decap_12 that abuts its left edge. A decap that abuts an and2_0's left edge is therefore
-    # replaced by a fill_1 at that edge, which carries no npc shape, and decaps and fills
-    # over the rest of its width.
+    # decap and fill (flow/fill.tcl)
     if {"fill" in $repairs} {
-        filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-        set decap_at [dict create]
-        foreach inst [$block getInsts] {
-            if {[string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]]} {
-                set box [$inst getBBox]
-                dict set decap_at "[$box xMax],[$box yMin]" $inst
-            }
-        }
-        set pieces {12 8 6 4 3 2 1}
-        set replaced 0
-        set created 0
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
-                continue
-            }
-            set box [$inst getBBox]
-            set key "[$box xMin],[$box yMin]"
-            if {![dict exists $decap_at $key]} {
-                continue
-            }
-            set decap [dict get $decap_at $key]
-            dict unset decap_at $key
-            set decap_box [$decap getBBox]
-            set x [$decap_box xMin]
-            set y [$decap_box yMin]
-            set orient [$decap getOrient]
-            set sites [expr {([$decap_box xMax] - $x) / $site_width - 1}]
-            odb::dbInst_destroy $decap
-            incr replaced
-            set parts {}
-            foreach piece $pieces {
-                while {$sites >= $piece} {
-                    lappend parts $piece
-                    set sites [expr {$sites - $piece}]
-                }
-            }
-            lappend parts 1
-            foreach piece $parts {
-                set name [dict get {12 decap_12 8 decap_8 6 decap_6 4 decap_4 3 decap_3 2 fill_2 1 fill_1} $piece]
-                set part [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$name] "npc_fill_$created"]
-                $part setOrient $orient
-                $part setLocation $x $y
-                $part setPlacementStatus PLACED
-                set x [expr {$x + $piece * $site_width}]
-                incr created
-            }
-        }
-        puts "repair: $replaced decaps at an and2_0's left edge replaced by $created fills"
-        global_connect
-        set floating 0
-        foreach inst [$block getInsts] {
-            foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                    incr floating
-                }
-            }
-        }
-        if {$floating} {
-            error "repair: $floating supply pins left unconnected"
-        }
-        check_placement -verbose
+        place_fill
     }
     write_db $::env(REPAIR_OUT)
     exit
 }
 
 # the sessions
-# Setup and the electrical limits at the slow corner first; then the antenna diodes and
-# jumpers; then hold at each corner, the fast corner first, in the functional mode and then
-# in shift; a last antenna round for the hold buffers' nets, and the fill. With the antenna
-# repair after hold, its diodes and jumpers on run r61's global routes took hold back to
-# -0.079 ns at the fast corner (90 endpoints) and -0.046 ns at the typical one; with it
-# ahead of hold every mode and corner ended at +0.050 ns or more (run r63). The antenna
-# rounds slow the detailed route: on run r61's global routes it stood at 178,996 and
-# 75,866 violations after rounds 0 and 3, against 123,801 and 38,174 on the same global
-# routes repaired without them (runs r61 and r65).
+# Setup and the electrical limits at the slow corner first; then hold at each corner, the
+# fast corner first, in the functional mode and then in shift; then the fill. Antennas are
+# repaired after the detailed route, on its wires (flow/antenna.tcl). Antenna rounds here,
+# on the global routes, cost the detailed route far more than they saved: with them
+# (4,799 diodes and 1,156 jumpers) it stood at 195,403 and 80,157 violations after rounds
+# 0 and 4, against 125,510 and 38,765 on the same global routes without them (runs r68 and
+# r67), and at that pace its nine rounds would have taken well over five hours.
 set db $flow_dir/grt.odb
 set session 0
 foreach repair {
     {func ss_100C_1v60 design setup}
-    {func ss_100C_1v60 antenna}
     {func ff_n40C_1v95 hold}
     {func tt_025C_1v80 hold}
     {func ss_100C_1v60 hold}
     {shift ff_n40C_1v95 hold}
     {shift tt_025C_1v80 hold}
     {shift ss_100C_1v60 hold}
-    {func ss_100C_1v60 antenna}
     {func ss_100C_1v60 fill}
 } {
     set said $flow_dir/grt_repair_[incr session]_[join [lrange $repair 0 1] _].log
