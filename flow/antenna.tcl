@@ -39,12 +39,13 @@ stage_time "antenna check" $step
 
 # diodes
 # A 30% ratio margin: the repair aims at 70% of each limit, so that metal which the
-# database does not show (inside the SRAMs and cells) has room.
+# database does not show (inside the SRAMs and cells) has room. One pass, since on routed
+# wires the repair warns against more (GRT-0121); the rule is checked again after the route.
 remove_fillers
 set cells_before [llength [$block getInsts]]
 set step [clock seconds]
 set_cell_padding
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 1 -ratio_margin 30
 set diodes [expr {[llength [$block getInsts]] - $cells_before}]
 puts "antenna: $diodes diodes inserted"
 stage_time "antenna repair" $step
