@@ -42,12 +42,29 @@ stage_time "antenna check" $step
 # database does not show (inside the SRAMs and cells) has room. One pass, since on routed
 # wires the repair warns against more (GRT-0121); the rule is checked again after the route.
 remove_fillers
-set cells_before [llength [$block getInsts]]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
 set step [clock seconds]
 set_cell_padding
 repair_antennas -iterations 1 -ratio_margin 30
-set diodes [expr {[llength [$block getInsts]] - $cells_before}]
+set diodes [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "antenna: $diodes diodes inserted"
+# The repair places most diodes itself, and some of them in a site that the padding keeps
+# free (six on run r69's route, beside an and2_0 or a tie cell). The diodes are legalized
+# once more with every other cell locked, so that the padding holds.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 stage_time "antenna repair" $step
 check_placement -verbose
 
