@@ -835,6 +835,17 @@ routing. Area is the standard-cell area as placed.
      - 116,430 after placement
      - 1.14 (placed, taps included)
      - r68_antenna_repair_and_cuts_in_srams.rst
+   * - r69
+     - 17257c5, 29604eb (``make gds`` in run r68's build folder, the stages up to the global route unchanged; repair on the global routes and detailed route anew on 12 threads; antennas repaired on the routed wires)
+     - GDS; sign-off's antenna check alone (43 nets); the rest of sign-off not run
+     - -0.74 (placed), -0.98 (tree), -4.51 (global route), -1.56 (global route after repair)
+     - -7 (placed), -85 (tree), -1,620 (global route), -181 (after repair)
+     - +0.049 func and +0.050 shift after the fast-corner stage; +0.050 or more at every corner in both modes after the repair on the global routes
+     - 17,945 tracks (met1 7,711, met2 3,104, met3 6,521, met4 609)
+     - 139,014, 97,264, 91,673, 54,536, 38,765, 31,654, 28,717 and 26,670 after rounds 0 to 7; 24,163 after round 8 (258 minutes); 90,418, 54,783 and 52,128 after the antenna stage's three incremental rounds
+     - 116,430 after placement; 5,621 antenna diodes
+     - 1.14 (placed, taps included)
+     - r69_antenna_repair_on_the_detailed_route.rst
 
 RTL freeze
 ==========

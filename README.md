@@ -22,7 +22,8 @@ upper pockets are soft-blocked).
 
 The block is not signed off. The figures below are run r67's unless a
 row names another run; run r67 is described after run r55, an earlier
-clean-checkout run, and run r68 after both. Run r55 is `make signoff`
+clean-checkout run, and runs r68 and r69 after both. Run r69 is the
+present flow; its layout was not signed off in full. Run r55 is `make signoff`
 from a clean checkout of commit 1a3201b (the RTL of commit a252e65), its fill, GDS,
 views and sign-off at commit dd8406c and its own checks at 83179cc, with
 every stage before them unchanged by its input hash
@@ -101,27 +102,41 @@ markers).
 `make check-clock-routed` reads run r55's routed tree at 918 ps of spread
 against 375, once its extraction reaches the timer (commit 475eb44).
 
-Run r68 (`runs/r68_antenna_repair_and_cuts_in_srams.rst`) is the present
-flow, commit 4e7864b, from an empty build folder with the RTL of 17257c5.
-The flow now repairs antennas on the global routes: diodes and jumpers at
-a 30% ratio margin, after the slow corner's setup repair and again after
-hold. On run r68's global routes, which up to that stage are run r67's,
-that took 2,090 nets over the rule to 1 (4,811 diodes and 1,165 jumpers),
-with setup at -1.56 ns and hold at +0.050 ns or more at every corner in
-both modes as before. The diodes and jumpers slow the detailed route: on
-12 threads it stood at 195,403, 158,913, 151,120, 100,404 and 80,157
-violations after rounds 0 to 4, against run r67's 125,510, 97,255, 91,662,
-54,536 and 38,765, and took 231 minutes for those five rounds (run r67:
-173 minutes for all nine). Run r68 was stopped during round 5 for lack of
-time, so it has no routed database, no GDS and no sign-off; every routed
-figure below is run r67's, without the antenna repair. Run r68 also traced
-the via faults of the kit's rules via.1a and via3.1 that a layout of the
-flow of run r67 showed: all lie inside the SRAMs' outlines, where the
-global route sends 81 nets on met1 and 107 on met2 more than 30 um into
-the SRAMs, over their obstructions, and the detailed router leaves its
-cuts on the SRAMs' own. Sign-off's DRC reads none of an SRAM's cuts, so it
-cannot see them; `make check-cuts` reads the whole GDS and stands in, and
-on a layout of the grid stage finds the SRAMs' own cuts clean.
+Run r68 (`runs/r68_antenna_repair_and_cuts_in_srams.rst`, the flow of
+commit 4e7864b) repaired antennas on the global routes, with diodes and
+jumpers at a 30% ratio margin: 2,090 nets over the rule fell to 1 there
+(4,811 diodes, 1,165 jumpers), but the detailed route then stood at
+195,403 violations after round 0 and 80,157 after round 4, against run
+r67's 125,510 and 38,765, and the run was stopped during round 5. It also
+traced the via faults of the kit's rules via.1a and via3.1 that a layout
+of run r67's flow showed: all lie inside the SRAMs' outlines, where the
+global route sends nets over their obstructions and the detailed router
+leaves its cuts on the SRAMs' own. Sign-off's DRC reads none of an SRAM's
+cuts, so it cannot see them; `make check-cuts` reads the whole GDS and
+stands in.
+
+Run r69 (`runs/r69_antenna_repair_on_the_detailed_route.rst`) is the
+present flow, commit 29604eb, with the RTL of 17257c5, in run r68's build
+folder (the stages up to the global route unchanged by their input
+hashes). A probe with jumpers alone on run r68's global routes showed that
+the diodes, not the jumpers, had cost its route (143,527 violations after
+round 0 against 195,403), and that jumpers alone leave two thirds of the
+nets over the rule. The flow therefore repairs antennas after the detailed
+route, on its wires (`make antenna`). The repair on the global routes and
+the detailed route repeat run r67's: setup -1.56 ns and hold +0.050 ns or
+more on the global routes, and 24,163 violations after round 8 with 1,400
+nets over the antenna rule. The antenna stage then places 5,621 diodes at
+a 30% margin and routes their connections in three incremental rounds:
+43 nets stay over the rule (worst 2,005.88 on met3 against 400), and the
+route stands at 52,128 violations, more than twice the 24,163 before it.
+`make check-cuts` fails on its GDS with five merged via cuts that are not
+rectangles, four of them the places reported on run r67's flow, all inside
+the SRAMs.
+Sign-off's antenna check, run alone on its final database, finds the same
+43 nets. Its routing and DRC checks were started on the same layout and
+had not ended when this was written, and the rest of sign-off, the views
+and the other own checks were not run on it, so every other routed figure
+below is run r67's, whose route run r69 repeats up to the antenna stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -147,14 +162,14 @@ on a layout of the grid stage finds the SRAMs' own cuts clean.
 | layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.3%); 116 of 500 paths differ by more than 5%, worst +18.18% at `axi_phase` | r67 |
 | timing views (`make check-views`) | each arc within 30 ps of flat timing | within 2 ps at every corner, 1,502 arcs a corner | r67 |
 | clock arrival spread after the tree and on the routed tree (`make check-clock`, `make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 502 ps for core_clk's registers on the tree stage's database (run r66: 358 ps), 959 ps on the routed tree | r67 |
-| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8; with the antenna repair 195,403 after round 0, 100,404 after round 3 and 80,157 after round 4, where the run was stopped (231 minutes) | r67; r55; r68 |
-| antennas | none | 1,400 nets, by a flow without antenna repair; the present flow repairs on the global routes, 2,090 nets to 1 there (r68), and its routed figure does not exist yet | sign-off, r67; r68 |
+| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8; with the antenna repair on the global routes 195,403 after round 0 and 80,157 after round 4, where the run was stopped (231 minutes); the present flow repeats run r67's route to 24,163 after round 8, and its antenna stage's diodes take it to 52,128 after three incremental rounds | r67; r55; r68; r69 |
+| antennas | none | 43 nets after the repair on the routed wires (5,621 diodes; 1,400 before it, as in run r67), worst `u_cbuf/g_bank[1].u_bank/_277_/A2` at 2,005.88 on met3 against 400 (the flow's `check_antennas`); sign-off's antenna check, run alone on the final database, finds the same 43 | r69, sign-off of antennas and routing only |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r67 |
 | setup and hold, extracted | met | setup -0.88 ns on register paths at the slow corner (128 endpoints, 24.5 ns in all), from the CG solver's `tail_valid` to `sig_im[21]`, 103 of the endpoints in the lane array; `new_taps` to the sequencer's `overrun_seen` -0.45 ns; `axi_phase` output -0.30 ns; hold -0.019 ns at the fast corner (2 endpoints), in both modes; no repair after routing | sign-off, r67 |
 | slew, capacitance | within Liberty and the SDC | 341 pins over the slew limit and 41 over capacitance at the slow corner, 78 and 25 slew misses at the typical and fast ones | sign-off, r67 |
 | slew at the SRAM address and mask pins (`make check-sram-slew`) | at most 0.75 ns, both modes, every corner | worst 0.589 ns (slow corner) on 88 live pins; sign-off holds them to 1.5 ns under a listed exception | r67 |
 | DRC, LVS | clean | 5,154 markers in 12 rules of the kit's deck, none of them npc.2; the GDS holds every shape, but 266 shorts and 11,680 wires touching the SRAMs' inner met1 | sign-off, r67 |
-| via cuts, the SRAMs' own included (`make check-cuts`) | every merged cut a rectangle (the kit's via.1a to via4.1) | passes on the grid stage's GDS (11.1 million cuts); not run on a routed GDS; a layout of the flow of r67 was reported with three via cuts and one via3 cut that are not, all inside the SRAMs | r68 (grid stage) |
+| via cuts, the SRAMs' own included (`make check-cuts`) | every merged cut a rectangle (the kit's via.1a to via4.1) | fails on the routed GDS: 5 merged cuts that are not rectangles of 16.4 million (4 via, 1 via3), all inside the SRAMs (banks 3 and 7 and the user-state memory), four of them at the places reported on a layout of run r67's flow; passes on the grid stage's GDS (11.1 million cuts) | r69; r68 (grid stage) |
 | static IR drop | 3% per rail | 0.21% (3.3 mV) with the straps at 217.12 um, an estimate on the SRAMs' stated power | sign-off, r67 |
 | full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` | sign-off, r67 |
 
@@ -215,26 +230,35 @@ on a layout of the grid stage finds the SRAMs' own cuts clean.
   solver's tail miss by 1.74 ns placed and 2.33 ns after the tree, and the
   global route overflows by 24,133 tracks (run r59); those paths need
   pipelining first.
-- Antennas: the flow repairs them on the global routes, where on run
-  r68 it took 2,090 nets over the rule to 1, but no layout of the present
-  flow has been routed to the end: its diodes and jumpers slow the
-  detailed route (80,157 violations after round 4 against run r67's
-  38,765, in 231 minutes), and run r68 was stopped during round 5 for
-  lack of time. The last routed figure, 1,400 nets, is run r67's, without
-  the repair. The SRAMs' input pins carry a gate area of 0.06 um2 in
-  run-time copies of their LEFs, and every input pin of the cell library
-  has its own; the metal inside the SRAMs, which `check_antennas` does not
-  see, is not counted by any check of the project.
+- Antennas: the flow repairs them after the detailed route, on its wires
+  (`make antenna`, run r69): 1,400 nets over the rule fell to 43 (worst
+  2,005.88 on met3 against 400) with 5,621 diodes, but the diodes'
+  connections take the route from 24,163 to 52,128 violations in three
+  incremental rounds; more rounds were not run. A repair with jumpers alone
+  on the global routes took a third of the nets off the rule and cost the
+  detailed route's first round 3% (run r69's probe; later rounds were not
+  run); it is not in the flow. The SRAMs' input
+  pins carry a gate area of 0.06 um2 in run-time copies of their LEFs, and
+  every input pin of the cell library has its own; the metal inside the
+  SRAMs and cells, which `check_antennas` does not see, is counted by no
+  check of the project. On run r69's routed wires `check_antennas` reads
+  43.28 on met1 at `u_engine/u_corr/store_im[29][16]_reg/CLK`, where a
+  measurement on the GDS with the cells' own metal was reported at 615;
+  the difference was not traced.
 - Via cuts inside the SRAMs: the global route sends 81 nets on met1 and
   107 on met2 more than 30 um into the SRAMs, over their obstructions
-  (run r68), and where the detailed router leaves a cut on one of an
-  SRAM's own cuts the merged shape breaks the kit's via.1a or via3.1.
+  (runs r67 to r69), and where the detailed router leaves a cut on one of
+  an SRAM's own cuts the merged shape breaks the kit's via.1a or via3.1.
   Sign-off's DRC reads no SRAM cut, so `make check-cuts` stands in (listed
-  in `signoff/pending` with a reason that starts with 'tool:'); it passes
-  on run r68's grid stage and has not run on a routed GDS. Nothing keeps
-  the global route off the SRAMs yet.
-- Hold, setup, the electrical limits and antennas are repaired on the
-  global routes (`make grt_repair`), and no repair runs after routing.
+  in `signoff/pending` with a reason that starts with 'tool:'). On run
+  r69's routed GDS it finds five such cuts (four via, one via3) inside
+  banks 3 and 7 and the user-state memory, four of them the reported ones.
+  Nothing keeps the global route off the SRAMs: 50 rip-up rounds in place
+  of 8 raised the overflow to 49,395 tracks and the nets deep inside the
+  SRAMs to 310 on met1 and 330 on met2 (run r69's probe).
+- Hold, setup and the electrical limits are repaired on the global routes
+  (`make grt_repair`) and antennas after the detailed route
+  (`make antenna`); nothing else is repaired after routing.
 - `make check-clock` fails on run r67's tree stage: core_clk's registers
   spread 502 ps against 375 ps (run r66's tree: 358 ps). The cause was not
   traced. `make check-clock-routed` reads 959 ps on the routed tree, and
@@ -251,9 +275,10 @@ on a layout of the grid stage finds the SRAMs' own cuts clean.
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of f1fa1ad with an empty HOME in
-  1,512 s (25 minutes, at a low priority beside run r68's detailed route);
-  the commits after it change only documents and run records.
+- CI: `.ci/run` passed on a fresh clone of c88568a with an empty HOME in
+  1,222 s (at a low priority beside run r69's detailed route); the commits
+  after it change the antenna stage, which CI does not run, documents and
+  run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
@@ -276,7 +301,7 @@ Verilator, Python 3, KLayout, the sky130A kit under `$PDK_ROOT`, and the
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through global placement in `build/ci` with scan stitching and its checks, `signoff run --early`, and the four-state and scan shift simulations |
 | `make bench` | the twelve bench runs against the model's cases |
 | `make gpl`, `make place` | synthesis, scan replacement, floorplan, grid and global placement, then repair, under `build/flow` |
-| `make stitch`, `make tree`, `make cts`, `make grt`, `make grt_repair`, `make drt`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains and scan_in port buffers, clock tree with setup repair, hold repair at the fast corner in both modes, global routing, repair of the electrical limits, setup and hold on the global routes (one mode and corner a session), decap and fill, detailed routing, GDS, and the hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode) under `build/views` |
+| `make stitch`, `make tree`, `make cts`, `make grt`, `make grt_repair`, `make drt`, `make antenna`, `make finish`, `make gds`, `make views`, `make eco` | the later stages: scan chains and scan_in port buffers, clock tree with setup repair, hold repair at the fast corner in both modes, global routing, repair of the electrical limits, setup and hold on the global routes (one mode and corner a session), decap and fill, detailed routing, antenna diodes on the routed wires with an incremental route and the fill again, metal fill, GDS, and the hand-off views (LEF, netlist, Liberty and SPEF per corner, SDC per mode) under `build/views` |
 | `make signoff` | the full `signoff run` in both modes on the routed block, then every own check; `FLOW=` names another flow folder |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make check-regions`, `check-clock`, `check-pt-bus`, `fit-rc`, `check-margins` | own checks of utilisation by region, clock arrival spread, the pass-through bus, layer RC against extraction and stage margins; each has a `-fault` twin; `check-clock-routed` and `check-pt-bus-routed` run the two on the routed database |
