@@ -149,8 +149,11 @@ mended), ``check_antennas`` finds 43 nets over the rule (49 pin and layer
 items, 30 on met3 and 19 on met2), worst ``u_cbuf/net6965`` at
 ``u_cbuf/g_bank[1].u_bank/_277_/A2`` with a side-area ratio of 2,005.88 on
 met3 against 400. Sign-off's antenna check, run alone on the final database
-(``signoff run --only antenna,routing``), reports the same 43 nets;
-its routing check had not ended when this record was written. The
+(``signoff run --only antenna,routing``, SIGNOFF PARTIAL), reports the
+same 43 nets. Its routing check counts 24,744 violations on the final
+database (10,072 met1, 3,484 met2, 1,722 met3 and 446 met4 shorts, 5,553
+met1, 2,181 met2, 1,024 met3 and 214 met4 spacing faults, 618 shorts
+between nets, no open), against 17,788 on run r67's. The
 repair took the antennas from 1,400 nets to 43, but
 the diodes' connections cost the route: it stands at 52,128 violations
 (29,041 met1 and 8,943 met2 shorts, 5,691 met1 spacing faults) where the
@@ -229,9 +232,9 @@ Not run
 =======
 
 - Sign-off in full, ``make views`` and the own checks other than
-  ``make check-cuts`` on run r69's layout: only sign-off's antenna check
-  gave its verdict; its routing check and a DRC run were started beside it
-  and had not ended when this record was written.
+  ``make check-cuts`` on run r69's layout: only sign-off's antenna and
+  routing checks gave their verdicts; a DRC run was started beside them and
+  had not ended when this record was written.
 - The schedule's later rounds in the antenna stage's incremental route.
 - A probe with diodes alone on the global routes, and a flow with jumpers
   on the global routes and diodes after the detailed route.

@@ -132,11 +132,13 @@ route stands at 52,128 violations, more than twice the 24,163 before it.
 `make check-cuts` fails on its GDS with five merged via cuts that are not
 rectangles, four of them the places reported on run r67's flow, all inside
 the SRAMs.
-Sign-off's antenna check, run alone on its final database, finds the same
-43 nets. Its routing and DRC checks were started on the same layout and
-had not ended when this was written, and the rest of sign-off, the views
-and the other own checks were not run on it, so every other routed figure
-below is run r67's, whose route run r69 repeats up to the antenna stage.
+Sign-off's antenna and routing checks, run alone on its final database
+(SIGNOFF PARTIAL), find the same 43 nets and 24,744 violations, with 618
+shorts between nets and no open (run r67: 17,788). Its DRC check was
+started on the same layout and had not ended when this was written, and
+the rest of sign-off, the views and the other own checks were not run on
+it, so every other routed figure below is run r67's, whose route run r69
+repeats up to the antenna stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -162,8 +164,8 @@ below is run r67's, whose route run r69 repeats up to the antenna stage.
 | layer RC against OpenRCX (`make fit-rc`) | every layer within 5%, and the 500 worst setup paths | layers within 5% (met2 capacitance -4.3%); 116 of 500 paths differ by more than 5%, worst +18.18% at `axi_phase` | r67 |
 | timing views (`make check-views`) | each arc within 30 ps of flat timing | within 2 ps at every corner, 1,502 arcs a corner | r67 |
 | clock arrival spread after the tree and on the routed tree (`make check-clock`, `make check-clock-routed`) | within the setup uncertainty (375 ps for core_clk) | 502 ps for core_clk's registers on the tree stage's database (run r66: 358 ps), 959 ps on the routed tree | r67 |
-| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8; with the antenna repair on the global routes 195,403 after round 0 and 80,157 after round 4, where the run was stopped (231 minutes); the present flow repeats run r67's route to 24,163 after round 8, and its antenna stage's diodes take it to 52,128 after three incremental rounds | r67; r55; r68; r69 |
-| antennas | none | 43 nets after the repair on the routed wires (5,621 diodes; 1,400 before it, as in run r67), worst `u_cbuf/g_bank[1].u_bank/_277_/A2` at 2,005.88 on met3 against 400 (the flow's `check_antennas`); sign-off's antenna check, run alone on the final database, finds the same 43 | r69, sign-off of antennas and routing only |
+| detailed routing | clean | converges too slowly to finish: 125,510 violations after round 0, 38,765 after round 4 and 24,163 after round 8, where the flow stops (173 minutes on 12 threads); sign-off counts 17,788, 8,320 of them met1 shorts; run r55 stood at 14,123 after round 8; with the antenna repair on the global routes 195,403 after round 0 and 80,157 after round 4, where the run was stopped (231 minutes); the present flow repeats run r67's route to 24,163 after round 8, and its antenna stage's diodes take it to 52,128 after three incremental rounds, where sign-off counts 24,744 (10,072 met1, 3,484 met2, 1,722 met3 and 446 met4 shorts; 618 shorts between nets, no open) | r67; r55; r68; r69 |
+| antennas | none | 43 nets after the repair on the routed wires (5,621 diodes; 1,400 before it, as in run r67), worst `u_cbuf/g_bank[1].u_bank/_277_/A2` at 2,005.88 on met3 against 400 (the flow's `check_antennas`); sign-off's antenna check, run with its routing check alone on the final database, finds the same 43 | r69 |
 | final netlist against the RTL (sign-off's rtl check) | proved or matched | passes (7 of 7 items) | sign-off, r67 |
 | setup and hold, extracted | met | setup -0.88 ns on register paths at the slow corner (128 endpoints, 24.5 ns in all), from the CG solver's `tail_valid` to `sig_im[21]`, 103 of the endpoints in the lane array; `new_taps` to the sequencer's `overrun_seen` -0.45 ns; `axi_phase` output -0.30 ns; hold -0.019 ns at the fast corner (2 endpoints), in both modes; no repair after routing | sign-off, r67 |
 | slew, capacitance | within Liberty and the SDC | 341 pins over the slew limit and 41 over capacitance at the slow corner, 78 and 25 slew misses at the typical and fast ones | sign-off, r67 |
@@ -234,7 +236,8 @@ below is run r67's, whose route run r69 repeats up to the antenna stage.
   (`make antenna`, run r69): 1,400 nets over the rule fell to 43 (worst
   2,005.88 on met3 against 400) with 5,621 diodes, but the diodes'
   connections take the route from 24,163 to 52,128 violations in three
-  incremental rounds; more rounds were not run. A repair with jumpers alone
+  incremental rounds (24,744 in sign-off's routing check, against run
+  r67's 17,788); more rounds were not run. A repair with jumpers alone
   on the global routes took a third of the nets off the rule and cost the
   detailed route's first round 3% (run r69's probe; later rounds were not
   run); it is not in the flow. The SRAMs' input
