@@ -278,10 +278,8 @@ repeats up to the antenna stage.
   `make signoff`, because its route cannot run on the unfinished route
   (run r57). `signoff run --release` was not run, since its bars allow no
   open item.
-- CI: `.ci/run` passed on a fresh clone of c88568a with an empty HOME in
-  1,222 s (at a low priority beside run r69's detailed route); the commits
-  after it change the antenna stage, which CI does not run, documents and
-  run records.
+- CI: `.ci/run` passed on a fresh clone of f8f1f62 with an empty HOME in
+  1,069 s; the commits after it change only documents and run records.
 - The hand-off views of run r55 (GDS, LEF, netlist, Liberty and SPEF for
   each corner, SDC for each mode, under `build/views`) follow flat timing
   of the routed block: every arc of the three corners' models lies within
