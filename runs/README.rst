@@ -837,7 +837,7 @@ routing. Area is the standard-cell area as placed.
      - r68_antenna_repair_and_cuts_in_srams.rst
    * - r69
      - 17257c5, 29604eb (``make gds`` in run r68's build folder, the stages up to the global route unchanged; repair on the global routes and detailed route anew on 12 threads; antennas repaired on the routed wires)
-     - GDS; sign-off's antenna and routing checks alone (43 nets; 24,744 violations, 618 shorts between nets); the rest of sign-off not run
+     - GDS; sign-off's antenna, routing and DRC checks alone (43 nets; 24,744 violations, 618 shorts between nets; 7,156 DRC markers in 17 rules); the rest of sign-off not run
      - -0.74 (placed), -0.98 (tree), -4.51 (global route), -1.56 (global route after repair)
      - -7 (placed), -85 (tree), -1,620 (global route), -181 (after repair)
      - +0.049 func and +0.050 shift after the fast-corner stage; +0.050 or more at every corner in both modes after the repair on the global routes

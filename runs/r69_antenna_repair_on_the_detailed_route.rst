@@ -153,7 +153,12 @@ met3 against 400. Sign-off's antenna check, run alone on the final database
 same 43 nets. Its routing check counts 24,744 violations on the final
 database (10,072 met1, 3,484 met2, 1,722 met3 and 446 met4 shorts, 5,553
 met1, 2,181 met2, 1,024 met3 and 214 met4 spacing faults, 618 shorts
-between nets, no open), against 17,788 on run r67's. The
+between nets, no open), against 17,788 on run r67's. Its DRC check, run
+alone (38 minutes), finds 7,156 markers of the kit's deck in 17 rules:
+m1.2 3,760, m2.2 2,044, m3.2 634, m1.7 378, m2.7 125, m4.2 109, m1.1 35,
+ct.2 21, m3.7 20, m3.1 10, m2.1 6, via.1a_b 4, via.2 3, via2.1a_b 2,
+via3.1_b 2, via3.2 2 and m4.7 1, none of them npc.2 (run r67: 5,154 in
+12 rules). The
 repair took the antennas from 1,400 nets to 43, but
 the diodes' connections cost the route: it stands at 52,128 violations
 (29,041 met1 and 8,943 met2 shorts, 5,691 met1 spacing faults) where the
@@ -232,9 +237,8 @@ Not run
 =======
 
 - Sign-off in full, ``make views`` and the own checks other than
-  ``make check-cuts`` on run r69's layout: only sign-off's antenna and
-  routing checks gave their verdicts; a DRC run was started beside them and
-  had not ended when this record was written.
+  ``make check-cuts`` on run r69's layout: only sign-off's antenna,
+  routing and DRC checks ran, each with ``--only``.
 - The schedule's later rounds in the antenna stage's incremental route.
 - A probe with diodes alone on the global routes, and a flow with jumpers
   on the global routes and diodes after the detailed route.

@@ -134,10 +134,10 @@ rectangles, four of them the places reported on run r67's flow, all inside
 the SRAMs.
 Sign-off's antenna and routing checks, run alone on its final database
 (SIGNOFF PARTIAL), find the same 43 nets and 24,744 violations, with 618
-shorts between nets and no open (run r67: 17,788). Its DRC check was
-started on the same layout and had not ended when this was written, and
-the rest of sign-off, the views and the other own checks were not run on
-it, so every other routed figure below is run r67's, whose route run r69
+shorts between nets and no open (run r67: 17,788); its DRC check, run
+alone, finds 7,156 markers of the kit's deck in 17 rules, none of them
+npc.2 (run r67: 5,154 in 12). The rest of sign-off, the views and the
+other own checks were not run on it, so every other routed figure below is run r67's, whose route run r69
 repeats up to the antenna stage.
 
 | target | specification | measured | run |
